@@ -41,7 +41,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=faults",
                  "+test=store_faults,link", "+test=reset_main +seed=3", "+test=reset_fabric +seed=4",
-                 "+test=reset_min +seed=5 +verilator+rand+reset+2", "+test=lead", "+test=wrap", "+test=limits", "+test=regs +seed=6"]
+                 "+test=reset_min +seed=5 +verilator+rand+reset+2", "+test=lead", "+test=wrap", "+test=limits,reset_config",
+                 "+test=regs,inject_poll +seed=6"]
   },
   "spec": "doc/spec.rst",
   "model": "model/donkey_chk_ref.sv",

@@ -2,7 +2,7 @@
 donkey-chk design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, and R15 to R25 from a review of the plan as changed for them. The names of tests are bench runs (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, R15 to R25 from a review of the plan as changed for them, and R26 and R27 are cases 5 and 6 of the second review of the plan. The names of tests are bench runs (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -138,5 +138,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The trailing readies rise once their units leave reset, equal indices leave the entry intact, and the window holds 8 entries.
      - ``reset_main``, ``regs``
+   * - R26
+     - After ``rst_n`` alone the checker and its registers could hold different configurations. Software writes the enables and an LVQ limit of 64, and the transfer copies them into the ``clk`` logic. A fault follows and the recovery controller pulses ``rst_n`` alone. The ``clk`` copies return to their defaults, while the register block keeps the written values and sends them only when software writes again, so the checker restarts with the default enables and limit while software reads back its own. A test that reprograms the block after each reset does not show it.
+     - serious
+     - The register block repeats the configuration transfer continuously, whether or not software writes. ``rst_n`` clears the ``clk`` side of the handshake, and the leading readies stay low until the first transfer after the reset has completed, so the ``clk`` copies are reloaded from the kept registers.
+     - ``reset_config`` (BOQ disabled and an LVQ limit of 64 written once, then a load fault and ``rst_n`` alone at six offsets, after which the BOQ's ready must stay low and the LVQ's ready must follow the limit of 64 in every cycle as it fills); ``reset_min`` (enables after ``rst_n`` in each phase of the transfer)
+   * - R27
+     - The log's release figure was stale after a store mismatch. Stores run at two a cycle. In cycle c store 100 matches on lane 0 and store 101 mismatches on lane 1, while stores 98 and 99 cross the strip and the north pins show 96 and 97. Stores 98 to 100 are older than the fault and still leave in the next two cycles, so a figure taken as the fault arrives counts them as not yet released. A mismatch test with an idle release path does not show it.
+     - minor
+     - For a fault found in the south, the figure is taken one cycle after the fault reaches the north band, once the older stores of its cycle have left, and the record is complete only when copy B has come. The figure is the oldest store that had not left, which is store 101 in this case.
+     - ``store_faults`` (mismatch on lane 1 with the release path at two a cycle, where the older stores must leave in the fault's cycle and the next two and the log must name the faulting store)
 
 Checked and found to hold, on the plan's own figures: two reads or two writes in one cycle never meet in one macro port; every strip crossing fits in one cycle at SS at about 100 ps per 100 um on repeated M5; the LVQ read cycle is about 700 ps; port budgets keep about 190 ps of margin with registers at the pins; about 1,180 bus bits cross mid-strip against about 2,190 M5 and M7 tracks after straps; macro hold needs 2 to 5 buffers on each input at FF on the near macros only.

@@ -351,6 +351,8 @@ Crossings between ``hclk`` and ``clk`` exist only at the register block and the 
 
 Every crossing is bounded to 1.0 ns by the constraints.
 
+The hclk side starts a configuration transfer only when both the request and the synchronized acknowledgement are low. Without the acknowledgement term a transfer could start one ``hclk`` cycle after the previous one ended, and the next held copy would be loaded two ``hclk`` cycles (3.75 ns) after the request rose. The ``clk`` side copies up to 4 ns after the rise once the 1.0 ns crossing bound and a late synchronizer stage are counted, so it could then take a mix of two held copies after a register write. A zero-delay simulation at the stated clocks cannot show this, since every request level lasts at least one ``hclk`` period, ``clk`` copies at most 3 ns after the rise, and the only change seen at the ports is that each configuration arrives sooner. The bench therefore has no test that tells the term from its absence (run 010).
+
 Resets
 ------
 

@@ -357,15 +357,21 @@ module regblock #(
     end
   end
 
-  assign arm_known_next = !arm_flip && (arm_known_q || (sts_done && arm_tracked_q));
+  // The snapshot reaches inj_pending_q at the end of its sts_done cycle, so the fate of the arming is known
+  // from the cycle after. Taking it in the sts_done cycle itself read the previous snapshot's bit.
+  logic sts_done_q;
+
+  assign arm_known_next = !arm_flip && (arm_known_q || (sts_done_q && arm_tracked_q));
   assign armed_next = !arm_known_next || (status_valid_q && inj_pending_q);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      sts_done_q    <= 1'b0;
       arm_acked_q   <= 1'b1;
       arm_tracked_q <= 1'b0;
       arm_known_q   <= 1'b1;
     end else begin
+      sts_done_q  <= sts_done;
       arm_acked_q <= arm_acked_next;
       if (arm_flip) begin
         arm_tracked_q <= 1'b0;

@@ -1612,8 +1612,39 @@ module donkey_chk_tb;
       l2.stalled = 1;
       add_stores(8, 1);
       drain(300, what);
+      check_release_at_fault(what);
       check_record(what);
       check_quiet(what);
+    endtask
+
+    // The stores older than the first south fault must still be leaving two a
+    // cycle when it is found, or the release figure is not put to the test.
+    task check_release_at_fault(string what);
+      int first = -1;
+      int found;
+      int n;
+      int left[3] = '{0, 0, 0};
+      foreach (model.events[i])
+        if (model.events[i].source == SRC_SOUTH &&
+            (first < 0 || model.events[i].found_cycle < model.events[first].found_cycle))
+          first = i;
+      if (first < 0) begin
+        fail($sformatf("%s: no store fault found", what));
+        return;
+      end
+      found = model.events[first].found_cycle;
+      n = int'(model.events[first].record.seq);
+      for (int i = 0; i < n; i++) begin
+        int out = model.stores[i].out_cycle;
+        if (out < 0 || out > found + 2)
+          fail($sformatf("%s: store %0d, older than the fault at store %0d found in cycle %0d, left in cycle %0d",
+                         what, i, n, found, out));
+        else if (out >= found) left[out - found]++;
+      end
+      note($sformatf("%s: %0d, %0d and %0d older stores left in cycles %0d to %0d", what, left[0], left[1], left[2],
+                     found, found + 2));
+      if (left[0] != 2 || left[1] != 2)
+        fail($sformatf("%s: release path not at two a cycle when the fault was found", what));
     endtask
 
     task test_store_faults();
@@ -2631,6 +2662,97 @@ module donkey_chk_tb;
       check_quiet("held count survives");
     endtask
 
+    // The arming write is followed by back-to-back reads, so that every hclk
+    // cycle of the configuration and status transfers after it is read once.
+    task test_inject_poll();
+      int corrected = model.ce_count[Q_LVQ];
+      ahb_op ops[$];
+      note("INJECT polled while each injection waits");
+      for (int round = 0; round < 8; round++) begin
+        logic [31:0] word = regs.inject_word(Q_LVQ, 13 + 7 * round, 0, 0);
+        logic [127:0] flip = '0;
+        int wrong = 0;
+        int first_wrong = -1;
+        flip[13 + 7 * round] = 1'b1;
+        wait_hclk(round);
+        ops.delete();
+        ops.push_back(make_op(1, REG_INJECT, word));
+        for (int i = 0; i < 96; i++) ops.push_back(make_op(0, REG_INJECT));
+        ahb_run(ops);
+        for (int i = 1; i < ops.size(); i++)
+          if (ops[i].rdata !== word) begin
+            wrong++;
+            if (first_wrong < 0) first_wrong = i;
+          end
+        if (wrong > 0)
+          fail($sformatf("round %0d: INJECT read other than %h in %0d of 96 reads while armed, first %h at read %0d",
+                         round, word, wrong, ops[first_wrong].rdata, first_wrong));
+        else
+          note($sformatf("round %0d: INJECT read %h on all 96 reads while armed", round, word));
+        model.arm_injection(Q_LVQ, flip);
+        add_loads(4);
+        drain(200, $sformatf("polled injection %0d", round));
+        wait_applied($sformatf("polled injection %0d", round));
+      end
+      check_quiet("polled injections");
+      if (model.ce_count[Q_LVQ] != corrected + 8)
+        fail($sformatf("%0d LVQ correctable errors from 8 polled injections", model.ce_count[Q_LVQ] - corrected));
+    endtask
+
+    // Configuration written once must be back in force after every rst_n,
+    // with no write from software, whatever the phase of the repeated transfer.
+    task test_reset_config();
+      note("BOQ disabled and LVQ_LIMIT 64, then a fault and rst_n alone");
+      ahb_write(REG_CTRL, 32'h5);
+      ahb_write(REG_LVQ_LIMIT, 32'd64);
+      wait_clk(40);
+      for (int offset = 0; offset < 18; offset += 3) begin
+        int n = trail_ld_prog.size();
+        int filled;
+        note($sformatf("rst_n %0d cycles after the fault's drain", offset));
+
+        // fault with the written configuration in force
+        full_rate();
+        min_lead[P_TLD] = 4;
+        add_loads(6);
+        trail_ld_prog[n + 3].addr[9] ^= 1'b1;
+        wait_fault("load mismatch before rst_n");
+        drain(200, "load mismatch before rst_n");
+        wait_clk(offset);
+        pulse_rst(16, 1, 5'b11101);
+
+        // registers as written, BOQ still off
+        expect_read(REG_CTRL, 32'h5, "CTRL after rst_n");
+        expect_read(REG_LVQ_LIMIT, 32'd64, "LVQ_LIMIT after rst_n");
+        for (int c = 0; c < 40; c++) begin
+          if (lead_br_ready) begin
+            fail($sformatf("lead_br_ready high %0d cycles after rst_n with the BOQ disabled", cycle - rst_rise_cycle));
+            break;
+          end
+          @(posedge clk);
+        end
+
+        // fill the LVQ from empty with the trailing requests held
+        send_limit[P_TLD] = sent[P_TLD];
+        exact_base[Q_LVQ] = sent[P_LD];
+        exact_ready[Q_LVQ] = 1;
+        add_loads(80);
+        wait_clk(80);
+        exact_ready[Q_LVQ] = 0;
+        filled = sent[P_LD] - exact_base[Q_LVQ];
+        note($sformatf("LVQ took %0d loads after rst_n", filled));
+        if (filled > 64 || filled < 59)
+          fail($sformatf("LVQ took %0d loads after rst_n against LVQ_LIMIT 64", filled));
+        wait_clk(20);
+        expect_read(REG_LVQ_COUNT, 32'(model.occupancy(Q_LVQ)), "LVQ_COUNT at the limit after rst_n");
+        send_limit[P_TLD] = BIG;
+        drain(400, "loads after rst_n");
+      end
+      restore_config();
+      wait_clk(40);
+      check_quiet("reset_config end");
+    endtask
+
     // defaults again before the next test of a run
     task next_test();
       junk_lanes = 0;
@@ -2688,6 +2810,8 @@ module donkey_chk_tb;
         "limits":       sequences.test_limits();
         "regs":         sequences.test_regs();
         "link":         sequences.test_link();
+        "reset_config": sequences.test_reset_config();
+        "inject_poll":  sequences.test_inject_poll();
         default:        fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end

@@ -94,6 +94,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# outline fixed at RTL freeze from 52% starting utilization:
+# die 68.256 x 323.460 um
+[[goal]]
+figure = "die_area_um2"
+min = 22078.0
+max = 22078.2
+
 [[goal]]
 figure = "bench_load_latency_max"
 max = 6

@@ -34,12 +34,20 @@ set column_height [expr {$column_rows * $macro_height}]
 set channel_min [expr {$row_min_width + $macro_halo_pins}]
 puts "floorplan: column $column_rows rows, $column_width x $column_height um, side channels at least $channel_min um"
 
-# fix the outline at the aspect ratio, or at the column and its end bands
+# derive the outline at the aspect ratio, or at the column and its end bands
 set width_min [expr {$column_width + 2 * $channel_min}]
-set core_width [expr {max(sqrt($core_area / $aspect_ratio), $width_min)}]
-set core_height [expr {max($core_area / $core_width, $column_height + 2 * $band_min_height)}]
-set core_width [snap $core_width $grid_x]
-set core_height [snap $core_height 0.27]
+set derived_width [expr {max(sqrt($core_area / $aspect_ratio), $width_min)}]
+set derived_height [expr {max($core_area / $derived_width, $column_height + 2 * $band_min_height)}]
+set derived_width [snap $derived_width $grid_x]
+set derived_height [snap $derived_height 0.27]
+set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um, %.2f%% of it used" \
+  $derived_width $derived_height $core_width $core_height [expr {100.0 * $frozen_utilization}]]
+# Allow one grid step, since a netlist change of a few cells after the
+# freeze can round the derived height to the next step.
+if {abs($derived_width - $core_width) > $grid_x + 0.001 || abs($derived_height - $core_height) > 0.271} {
+  error "floorplan: the synthesized area gives another outline than the frozen one"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -23,6 +23,13 @@ foreach port {scan_en test_mode} {
   }
 }
 
+# fence the register block beside the AHB-Lite pins
+# Left free, the placer put it mid-strip, where the AHB input paths from
+# the south pins to the read data kept only 31 ps at SS. The reset
+# synchronizers join it.
+set register_block [unit_cells $register_block_logic]
+fence_cells register_block $register_block $register_block_fence
+
 # place
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement

@@ -1,9 +1,10 @@
 # donkey_chk design settings
 
 set design donkey_chk
-set build_dir build/flow
+# A scratch run can take another build folder and thread count.
+set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set synth_area_file $build_dir/reports/synth_area.txt
 
 # libraries
@@ -23,6 +24,10 @@ set min_buffer {BUFx2_ASAP7_75t_R A Y}
 set clock_period_ps 1000
 
 # floorplan
+# The outline was fixed at RTL freeze. The floorplan derives it again from
+# the synthesis report and stops when the two disagree.
+set core_width 63.936
+set core_height 319.140
 set start_utilization 0.52
 set aspect_ratio 5.0
 set core_margin 2.16
@@ -35,6 +40,10 @@ set macro_halo_ends 1.08
 set band_min_height 8.64
 set south_logic {^u_(retire|regs|cfg|scb|rst_sync|hrst_sync)\.}
 set north_logic {^u_(rdport|boqpush|release|log|lvq|boq)\.}
+# The register block's fence lies in the south band below the column,
+# over the AHB-Lite pins, at about half its area in cells.
+set register_block_logic {^u_(regs|hresetn_station|rst_sync|hrst_sync)\.}
+set register_block_fence {14.04 2.16 54.0 17.28}
 
 # pins
 set pin_files {

@@ -118,3 +118,68 @@ proc place_edge_pins {edge path} {
   }
   puts "floorplan: $placed pins on the $edge edge from $path"
 }
+
+# Cells of one unit in the flat netlist: its flip-flops by name, and the
+# logic in their fan-in up to the next flip-flop, macro or port. Synthesis
+# names only the flip-flops after their module, so the logic is found by
+# tracing back from their data pins.
+proc unit_cells {pattern} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict set cells $inst 1
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set source ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        }
+      }
+      if {$source eq ""} {
+        continue
+      }
+      if {[dict exists $cells $source] || [[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL"} {
+        continue
+      }
+      dict set cells $source 1
+      lappend queue $source
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Fence a set of cells into one rectangle, given in um
+proc fence_cells {name cells box} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set fence_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  puts [format "fence_cells: %s holds %d cells, %.1f um2 in %.1f um2 (%.0f%%)" \
+    $name [llength $cells] $area $fence_area [expr {100.0 * $area / $fence_area}]]
+}

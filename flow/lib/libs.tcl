@@ -46,6 +46,9 @@ proc read_corners {{corners ""}} {
   }
 }
 
+# The platform's values first, for the vias and M1, then the layers as
+# fitted to this design's extraction
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
+  source flow/lib/layer_rc.tcl
 }

@@ -337,7 +337,7 @@ Clocks
 
 ``clk`` (1.000 ns) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one.
 
-The register files hang on the same tree but are clocked early. Each macro has a BUFx12f of its own beside its clock pins (together 50 fF), fed from the tree net nearby that arrives about 80 ps ahead of the registers' mean at the slow corner. The early clock covers most of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. Because the tree's levels arrive in steps of about 30 ps, the macros arrive between 12 and 160 ps ahead of the mean. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
+The register files have a balanced tree of their own, fed from the register tree so that they are clocked early. Each macro has a BUFx24 beside its clock pins, which drives their 50 fF in about 42 ps of slew at SS (a BUFx12f gave 64 ps against the 60 ps limit). A BUFx12f in the west channel drives the four leaf buffers of two rows, and these drivers are paired up the column to one root at its middle, so every macro sees the same stages and nearly the same wire. The root is fed from the point of the register tree nearby that makes the macros arrive 80 ps ahead of the registers' mean at the slow corner, with up to four delay buffers ahead of it where that point is too early. The clock stage prints each macro's arrival and stops when one is more than 30 ps from the aim. The early clock covers most of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. The port registers of ``clk`` that arrive more than 20 ps from the mean after the tree is built are moved to a leaf net nearby that arrives closer. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only, whose port registers must sit within 94 ps (5% of its period) of its mean arrival. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
 
 Crossings
 ---------
@@ -402,11 +402,13 @@ The outline is fixed from 52% starting utilization: synthesized cell area plus m
    * - Region
      - Holds
    * - South band and the channels beside SCB rows 0 and 1
-     - retire capture and encode (west channel), trailing store capture and the register block (east channel), SCB head window, compare and release start (band), reset synchronizers
+     - retire capture and encode (west channel), trailing store capture (east channel), SCB head window, compare and release start (band), the register block with the reset synchronizers (fenced in the band below the column, over the AHB-Lite pins)
    * - West and east channels
      - each row's half of the bank logic, bus stations, the clock spine
    * - North band and the channels beside the top rows
      - LVQ read port and BOQ push (east), release output, held credit count, error log, ``l2_credit`` and ``fault`` at the north edge
+
+The register block is fenced because the placer, left free, pulled it to the middle of the strip toward the log unit, where the AHB-Lite input paths from the south pins to the read data kept only 31 ps at SS (run 007). Its fence takes its flip-flops by name and the logic in their fan-in, at about half the fence's area.
 
 The leading core's retire pins sit at the south end of the west edge and the trailing core's replay port at the north end of the east edge. The trailing core is the same core mirrored, so its retire port, which carries its stores, sits at the south end of the east edge. Both pin orders are files that the flow places from.
 

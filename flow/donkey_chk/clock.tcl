@@ -24,8 +24,7 @@ foreach inst [macro_insts] {
   }
 }
 
-# estimate clock wires on M5, which the tree mostly uses
-set_wire_rc -clock -layer M5
+# estimate clock wires with the fitted clock values
 estimate_parasitics -placement
 
 # build the trees
@@ -34,22 +33,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
-place_clock_port_buffers {clk hclk}
-estimate_parasitics -placement
-
-report_clock_tree $build_dir/reports/clock_tree_built.txt
-
-# hang the macros on the register tree, ahead of the registers
-# An 80 ps lead at the slow corner covers most of the macros' 50 ps input
-# hold at the fast one and gives the read paths the same time, while the
-# write and read command paths into the macros have several hundred ps to
-# spare.
-set macro_clock_lead_ps 80
-set macro_target_ps [expr {[mean_register_arrival_ps clk] - $macro_clock_lead_ps}]
-# The buffer's 50 ps is its delay into the two 25 fF clock pins at the slow
-# corner, as timed on the first trees.
-hang_macro_clocks [macro_insts] $macro_clock_pins clk $macro_target_ps 30 0.1 BUFx12f_ASAP7_75t_L 50
-estimate_parasitics -placement
+place_clock_port_buffers {clk hclk} BUFx12f_ASAP7_75t_L
+reread_clocks
 
 # buffer the long clock wires
 # The port buffers now drive the long wires to the roots, and a few leaf
@@ -57,6 +42,34 @@ estimate_parasitics -placement
 # clock slew limit on the first routed tree.
 repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
+report_clock_tree $build_dir/reports/clock_tree_built.txt
+
+# bring the clk port registers close to the mean arrival
+# The clock plan allows 50 ps about the mean at the port registers. Those
+# more than 20 ps out move to a leaf net nearby that arrives closer, which
+# leaves room for routing to spread them. The hclk port registers keep
+# their tree, since 5% of its period is 94 ps.
+balance_port_registers clk 20 25
+reread_clocks
+
+# build the macro column's own tree and feed it ahead of the registers
+# An 80 ps lead at the slow corner covers most of the macros' 50 ps input
+# hold at the fast one and gives the read paths the same time, while the
+# write and read command paths into the macros have several hundred ps to
+# spare. The lead is taken from the mean after the long wires are buffered,
+# since that buffering delays the registers by about 50 ps. A BUFx24
+# drives each macro's two 25 fF clock pins in about 42 ps of slew at SS,
+# where a BUFx12f gave 64 ps against the 60 ps limit.
+# The macro tree's wires may run to 70 um, since each of its drivers
+# serves a few pins only, and a repeater on the two longest wires made
+# the macros arrive 8 ps too late for the lead.
+set macro_clock_lead_ps 80
+lassign [build_macro_clock_tree [macro_rows [macro_insts]] $macro_clock_pins BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L 70] \
+  macro_root macro_leaves
+reread_clocks
+# The 170 ps first guess of the macro tree's delay is corrected from its
+# measured delay in later rounds.
+feed_macro_clock_tree $macro_root $macro_leaves $macro_clock_pins clk $macro_clock_lead_ps 30 50 170 BUFx4_ASAP7_75t_L 20
 
 # Read the constraints again now that the tree exists, so that the port
 # delays count from the registers' mean clock arrival.
@@ -76,6 +89,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set_dont_use $hold_cells
+report_hold_buffers $build_dir/reports/hold_buffers_cts.txt
 
 # legalize
 detailed_placement

@@ -79,97 +79,470 @@ proc mean_register_arrival_ps {clock} {
   return [expr {$total / $count}]
 }
 
-# Give each macro a clock buffer beside its clock pins, fed from the tree
-# net nearby whose arrival, plus the buffer, comes closest to the target.
-# The delay chains that balance the gated trees are left out.
-# A macro clock pin loads 25 fF, so the pins of a macro hung straight on a
-# leaf net would slow every register on it. Wire to the nearest pin of the
-# chosen net is costed at a fixed delay per micron.
-proc hang_macro_clocks {macros pins port target_ps radius_um ps_per_um master buffer_ps} {
+# Tree nets of one clock, each with its pins' locations and arrivals.
+# The delay chains that balance the gated trees and the macro clock nets
+# are left out.
+proc clock_net_candidates {port} {
   sta::find_timing_cmd 0
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set buffer_master [[ord::get_db] findMaster $master]
   set candidates {}
   foreach net [clock_tree_nets $port] {
     set driver [net_driver $net]
-    if {$driver eq "" || [string match delaynet_* [$net getName]]} {
-      continue
-    }
-    set arrival [clock_arrival_ps [iterm_name $driver]]
-    if {$arrival eq ""} {
+    if {$driver eq "" || [string match delaynet_* [$net getName]] || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
       continue
     }
     set points {}
     foreach iterm [$net getITerms] {
-      lappend points [iterm_xy $iterm]
-    }
-    lappend candidates [list $net $arrival $points]
-  }
-  puts [format "hang_macro_clocks: target %.1f ps" $target_ps]
-  set index 0
-  set placed {}
-  foreach inst $macros {
-    lassign [iterm_xy [$inst findITerm [lindex $pins 0]]] pin_x pin_y
-    set box [$inst getBBox]
-    set offset [expr {round(3.0 * $dbu)}]
-    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-      set buffer_x [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
-    } else {
-      set buffer_x [expr {[$box xMax] + $offset}]
-    }
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival points
-      set distance 1e9
-      foreach point $points {
-        lassign $point x y
-        set d [expr {(abs($x - $buffer_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$d < $distance} {
-          set distance $d
-        }
+      set arrival [clock_arrival_ps [iterm_name $iterm]]
+      if {$arrival ne ""} {
+        lappend points [list {*}[iterm_xy $iterm] $arrival]
       }
+    }
+    if {[llength $points]} {
+      lappend candidates [list $net $points]
+    }
+  }
+  return $candidates
+}
+
+# Delay in ps of a clock wire of the given length, cut into equal
+# segments by repeaters, from the fitted clock wire RC and a 2 fF load
+proc clock_wire_ps {length_um segments} {
+  set resistance_ohm_per_um 45.4
+  set capacitance_ff_per_um 0.159
+  set load_ff 2.0
+  set segment [expr {$length_um / double($segments)}]
+  set each [expr {$resistance_ohm_per_um * $segment * (0.5 * $capacitance_ff_per_um * $segment + $load_ff) * 1e-3}]
+  return [expr {$segments * $each}]
+}
+
+# Pin of a candidate net whose arrival, plus the wire from it, comes
+# closest to the target at the point x y, within a radius; a list of net,
+# arrival there, distance and the pin's location, or empty
+proc closest_clock_net {candidates x y target_ps radius_um {segments 1} {skip ""}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net points
+    if {$net eq $skip} {
+      continue
+    }
+    foreach point $points {
+      lassign $point px py arrival
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
       if {$distance > $radius_um} {
         continue
       }
-      set cost [expr {abs($arrival + $distance * $ps_per_um + $buffer_ps - $target_ps)}]
+      set reach [expr {$arrival + [clock_wire_ps $distance $segments]}]
+      set cost [expr {abs($reach - $target_ps)}]
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best [list $net $arrival $distance]
+        set best [list $net $reach $distance [list $px $py]]
       }
     }
-    if {$best eq ""} {
-      error "hang_macro_clocks: no tree net within $radius_um um of [$inst getName]"
-    }
-    lassign $best net arrival distance
-
-    # place the buffer and wire it
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block clknet_macro_$index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $clock_net
-    foreach pin $pins {
-      [$inst findITerm $pin] connect $clock_net
-    }
-    puts [format "hang_macro_clocks: %s by clkbuf_macro_%d on %s, driver at %.1f ps, %.1f um away" \
-      [$inst getName] $index [$net getName] $arrival $distance]
-    lappend placed $inst $buffer $buffer_x $pin_y
-    incr index
   }
-  return $placed
+  return $best
+}
+
+# Read the functional clocks again and propagate them
+# The timer leaves a clock pin that was connected by odb out of its clock
+# network, so that pin has no arrival until the clocks are read again.
+proc reread_clocks {} {
+  read_mode_sdc func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 0
+}
+
+# Feed a clock buffer from a tree net through a chain of delay buffers
+# spread evenly from the net's pin at start_x start_y (dbu), after removing
+# its old chain; returns the new chain
+proc feed_macro_buffer {buffer chain net count start_x start_y delay_cell} {
+  set block [ord::get_db_block]
+  set name [$buffer getName]
+  foreach cell $chain {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  [$buffer findITerm A] disconnect
+  set feed $net
+  set cells {}
+  for {set k 0} {$k < $count} {incr k} {
+    set fraction [expr {($k + 1.0) / ($count + 1.0)}]
+    set cell [odb::dbInst_create $block $delay_cell ${name}_delay_$k]
+    $cell setLocation [expr {round($start_x + ($buffer_x - $start_x) * $fraction)}] \
+      [expr {round($start_y + ($buffer_y - $start_y) * $fraction)}]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_delaynet_$k]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $output
+    set feed $output
+    lappend cells $cell
+  }
+  [$buffer findITerm A] connect $feed
+  return $cells
+}
+
+# Create a clock buffer at x y (um) that drives the given input pins
+proc clock_driver {name master x y loads} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+# Build a balanced clock tree of its own for the macro column. Each macro
+# gets a leaf buffer beside its clock pins. A driver in the west channel
+# serves the leaves of two rows, and drivers are paired up the column to
+# one root at its middle, with a repeater on each wire longer than the
+# wire limit. Every macro then sees the same number of stages and nearly
+# the same wire. Returns the root and the leaves.
+proc build_macro_clock_tree {rows pins leaf_master node_master wire_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaf_width [expr {double([[[ord::get_db] findMaster $leaf_master] getWidth]) / $dbu}]
+  set node_width [expr {double([[[ord::get_db] findMaster $node_master] getWidth]) / $dbu}]
+  set gap 3.0
+
+  # place a leaf buffer beside each macro's pins
+  set leaves {}
+  set nodes {}
+  set node_x ""
+  set index 0
+  set row_nodes {}
+  foreach {name west east} $rows {
+    set row_leaves {}
+    foreach inst [list $west $east] {
+      set box [$inst getBBox]
+      lassign [iterm_xy [$inst findITerm [lindex $pins 0]]] pin_x pin_y
+      if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {double([$box xMin]) / $dbu - $gap - $leaf_width}]
+        set node_x [expr {$x - $gap - $node_width}]
+      } else {
+        set x [expr {double([$box xMax]) / $dbu + $gap}]
+      }
+      set y [expr {double($pin_y) / $dbu}]
+      set loads {}
+      foreach pin $pins {
+        lappend loads [$inst findITerm $pin]
+      }
+      set leaf [clock_driver clkbuf_macro_$index $leaf_master $x $y $loads]
+      lappend leaves [list $inst $leaf]
+      lappend row_leaves [list [$leaf findITerm A] $x $y]
+      incr index
+    }
+    lappend row_nodes $row_leaves
+  }
+
+  # drive each pair of rows, then pair the drivers up to the root
+  set level 0
+  set groups {}
+  foreach {first second} $row_nodes {
+    lappend groups [concat $first $second]
+  }
+  while {1} {
+    set drivers {}
+    set index 0
+    foreach group $groups {
+      set total 0.0
+      foreach child $group {
+        set total [expr {$total + [lindex $child 2]}]
+      }
+      set y [expr {$total / [llength $group]}]
+      set loads {}
+      foreach child $group {
+        lassign $child iterm x child_y
+        set length [expr {abs($x - $node_x) + abs($child_y - $y)}]
+        if {$length > $wire_um} {
+          set repeater [clock_driver clkbuf_macro_l${level}_${index}_r[llength $loads] $node_master \
+            $node_x [expr {($y + $child_y) / 2}] [list $iterm]]
+          set iterm [$repeater findITerm A]
+        }
+        lappend loads $iterm
+      }
+      set driver [clock_driver clkbuf_macro_l${level}_$index $node_master $node_x $y $loads]
+      lappend drivers [list [$driver findITerm A] $node_x $y]
+      incr index
+    }
+    if {[llength $drivers] == 1} {
+      break
+    }
+    set groups {}
+    foreach {first second} $drivers {
+      lappend groups [list $first $second]
+    }
+    incr level
+  }
+  lassign [lindex $drivers 0] root_input root_x root_y
+  puts [format "build_macro_clock_tree: %d leaves, %d levels of drivers, root at %.1f %.1f um" \
+    [llength $leaves] [expr {$level + 1}] $root_x $root_y]
+  return [list [$root_input getInst] $leaves]
+}
+
+# Feed the macro tree's root from the register tree so that the macros
+# arrive the lead ahead of the registers' mean. The root is first hung on the point nearby that
+# arrives closest to the target less an estimate of the macro tree's
+# delay, then moved, with up to four delay buffers ahead of it, as the
+# measured delay asks. The best feed is kept. Each macro clock pin's
+# arrival is printed, and one outside the tolerance stops the stage. The
+# clocks must be read again after each change, since the timer leaves
+# pins that odb connects out of its clock network until then.
+proc feed_macro_clock_tree {root leaves pins port lead_ps tolerance_ps radius_um tree_ps delay_master delay_ps} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set target_ps [expr {[mean_register_arrival_ps $port] - $lead_ps}]
+  lassign [$root getLocation] root_x root_y
+  set input [$root findITerm A]
+  set chain {}
+  set best ""
+  set best_error 1e9
+  for {set round 1} {$round <= 4} {incr round} {
+
+    # choose the feed point and the delay chain
+    set candidates [clock_net_candidates $port]
+    set choice ""
+    set choice_cost 1e9
+    foreach count {0 1 2 3 4} {
+      set aim_ps [expr {$target_ps - $tree_ps - $count * $delay_ps}]
+      set found [closest_clock_net $candidates $root_x $root_y $aim_ps $radius_um]
+      if {$found eq ""} {
+        continue
+      }
+      lassign $found net reach_ps distance point
+      set cost [expr {abs($reach_ps - $aim_ps)}]
+      if {$cost < $choice_cost - 2.0} {
+        set choice_cost $cost
+        set choice [list $net $count {*}$point]
+      }
+    }
+    if {$choice eq ""} {
+      error "feed_macro_clock_tree: no tree net within $radius_um um of the root"
+    }
+    set chain [feed_macro_buffer $root $chain {*}$choice [[ord::get_db] findMaster $delay_master]]
+    reread_clocks
+
+    # measure the macros against the target
+    # The root's load delays the register tree a little, so the target
+    # follows the registers' mean.
+    set target_ps [expr {[mean_register_arrival_ps $port] - $lead_ps}]
+    set total 0.0
+    set count 0
+    set worst 0.0
+    foreach leaf $leaves {
+      lassign $leaf inst buffer
+      set arrival [clock_arrival_ps "[$inst getName]/[lindex $pins 0]"]
+      if {$arrival eq ""} {
+        error "feed_macro_clock_tree: [$inst getName] has no clock arrival"
+      }
+      set total [expr {$total + $arrival}]
+      incr count
+      set worst [expr {max($worst, abs($arrival - $target_ps))}]
+    }
+    set mean_ps [expr {$total / $count}]
+    set root_ps [clock_arrival_ps [$root getName]/A]
+    puts [format "feed_macro_clock_tree: round %d on %s with %d delay buffers, macros at %.1f ps on average, %.1f ps from the target at worst" \
+      $round [[lindex $choice 0] getName] [lindex $choice 1] $mean_ps $worst]
+    if {$worst < $best_error} {
+      set best_error $worst
+      set best $choice
+    }
+    if {$worst <= $tolerance_ps / 2.0} {
+      break
+    }
+    set tree_ps [expr {$mean_ps - $root_ps}]
+  }
+
+  # go back to the best feed
+  if {$best ne $choice} {
+    set chain [feed_macro_buffer $root $chain {*}$best [[ord::get_db] findMaster $delay_master]]
+    reread_clocks
+  }
+  set target_ps [expr {[mean_register_arrival_ps $port] - $lead_ps}]
+  puts [format "feed_macro_clock_tree: registers' mean %.1f ps, target %.1f ps" [expr {$target_ps + $lead_ps}] $target_ps]
+
+  # print each arrival
+  set outside 0
+  foreach leaf $leaves {
+    lassign $leaf inst buffer
+    foreach pin $pins {
+      set arrival [clock_arrival_ps "[$inst getName]/$pin"]
+      set error_ps [expr {$arrival - $target_ps}]
+      set verdict ok
+      if {abs($error_ps) > $tolerance_ps} {
+        set verdict outside
+        incr outside
+      }
+      puts [format "feed_macro_clock_tree: %s/%s at %.1f ps, %+.1f ps from the target, %s" \
+        [$inst getName] $pin $arrival $error_ps $verdict]
+    }
+  }
+  if {$outside} {
+    error "feed_macro_clock_tree: $outside macro clock pins outside $tolerance_ps ps of the target"
+  }
+}
+
+# Move registers on port paths whose clock arrives more than the tolerance
+# from the clock's mean onto a tree net nearby that arrives closer to it.
+# Only registers on the ungated tree move, and only onto ungated nets, so
+# that no register changes its clock gate.
+proc balance_port_registers {port tolerance_ps radius_um} {
+  sta::find_timing_cmd 0
+  set mean [mean_register_arrival_ps $port]
+  set candidates [clock_net_candidates $port]
+  set tree {}
+  foreach candidate $candidates {
+    dict set tree [lindex $candidate 0] 1
+  }
+  # Each net takes a few moved registers at most, so that its own
+  # registers keep their arrival.
+  set max_added 6
+  set added {}
+  set moved 0
+  set skipped 0
+  foreach name [port_register_clock_pins $port] {
+    set arrival [clock_arrival_ps $name]
+    if {$arrival eq "" || abs($arrival - $mean) <= $tolerance_ps} {
+      continue
+    }
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set current [$iterm getNet]
+    if {![dict exists $tree $current]} {
+      incr skipped
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    set best [closest_clock_net $candidates $x $y $mean $radius_um 1 $current]
+    if {$best eq ""} {
+      incr skipped
+      continue
+    }
+    lassign $best net new_ps distance
+    if {abs($new_ps - $mean) > abs($arrival - $mean) - $tolerance_ps / 2.0} {
+      incr skipped
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+    dict incr added $net
+    if {[dict get $added $net] >= $max_added} {
+      set candidates [lsearch -all -inline -not -index 0 $candidates $net]
+    }
+    puts [format "balance_port_registers: %s from %.1f ps to about %.1f ps on %s" $name $arrival $new_ps [$net getName]]
+  }
+  puts [format "balance_port_registers: %s mean %.1f ps, %d registers moved, %d left" $port $mean $moved $skipped]
+}
+
+# Count the hold buffers that repair inserted, those among them that end
+# on a macro input, and those on paths from a macro output
+proc report_hold_buffers {path} {
+  set block [ord::get_db_block]
+  set total 0
+  set macro 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr total
+    set net [[$inst findITerm Y] getNet]
+    foreach depth {1 2 3 4 5 6 7 8} {
+      set next ""
+      set into_macro 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          set into_macro 1
+        } elseif {[string match hold* [$load getName]]} {
+          set next [[$load findITerm Y] getNet]
+        }
+      }
+      if {$into_macro || $next eq ""} {
+        break
+      }
+      set net $next
+    }
+    if {$into_macro} {
+      incr macro
+    }
+  }
+
+  # count those on paths from the macros' outputs, which the lead costs
+  set seen {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  set from_macro 0
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen $load] || [[$load getMaster] isBlock] || [$load findITerm CLK] ne "NULL"} {
+        continue
+      }
+      dict set seen $load 1
+      if {[string match hold* [$load getName]]} {
+        incr from_macro
+      }
+      foreach other [$load getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  set channel [open $path w]
+  puts $channel "hold_buffers $total"
+  puts $channel "hold_buffers_to_macros $macro"
+  puts $channel "hold_buffers_from_macros $from_macro"
+  close $channel
+  puts "report_hold_buffers: $total hold buffers, $macro of them on macro inputs, $from_macro on paths from macro outputs"
 }
 
 # Move the buffer that a clock port drives next to its pin, so that the
-# port's own net stays short and its slew within the clock limit
-proc place_clock_port_buffers {ports} {
+# port's own net stays short and its slew within the clock limit. A port
+# whose tree builder left several pins on it (the roots of a register and
+# a gate tree) gets a new buffer that takes them all.
+proc place_clock_port_buffers {ports master} {
   set block [ord::get_db_block]
   foreach port $ports {
     set bterm [$block findBTerm $port]
-    set loads [[$bterm getNet] getITerms]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] > 1} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$port]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_port_$port]
+      $output setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      puts "place_clock_port_buffers: $port drove [llength $loads] pins, now through [$buffer getName]"
+      set loads [$net getITerms]
+    }
     if {[llength $loads] != 1} {
       error "place_clock_port_buffers: $port drives [llength $loads] pins, not one buffer"
     }

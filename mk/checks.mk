@@ -32,13 +32,13 @@ tag-check:
 # list it.
 SIGNOFF_OUT := build/signoff/donkey_chk
 OWN_OUT := build/signoff/own
-OWN_CHECKS := scan-sim reset-x bus-plan-check cell-targets clock-slew
+OWN_CHECKS := scan-sim reset-x bus-plan-check cell-targets clock-slew check-views
 OWN_FAILS := $(OWN_CHECKS:%=%-fails) latency-fails
 
 .PHONY: signoff signoff-command own-checks
 
 signoff:
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds handoff
 	@status=0; $(MAKE) --no-print-directory signoff-command || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  echo "signoff: sign-off command and own checks exit $$status"; exit $$status

@@ -12,17 +12,20 @@ VIEWS_OPENROAD = taskset -c $(VIEWS_CPUS) openroad -no_init -exit
 VIEWS_SCRIPT := flow/donkey_chk/views.tcl
 VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 
 VIEWS_LEF = $(VIEWS_DIR)/donkey_chk.lef
 VIEWS_NETLISTS = $(VIEWS_DIR)/donkey_chk.v $(VIEWS_DIR)/donkey_chk_pg.v
 VIEWS_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/donkey_chk_%.spef)
 VIEWS_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/donkey_chk_%.lib)
-VIEWS_SDC = $(VIEWS_DIR)/donkey_chk_func.sdc
-VIEWS_CONSTRAINTS = $(CONSTRAINTS:constraints/%=$(VIEWS_DIR)/%)
-VIEWS_FILES = $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_CONSTRAINTS)
-HANDOFF_FILES = $(HANDOFF_GDS) $(VIEWS_FILES) $(PIN_FILES) doc/bus_plan.rst
+VIEWS_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/donkey_chk_%.sdc)
+VIEWS_FILES = $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+INTEGRATION_DOCS := doc/integration.rst doc/integration_pins.rst
+HANDOFF_FILES = $(HANDOFF_GDS) $(VIEWS_FILES) $(PIN_FILES) doc/bus_plan.rst $(INTEGRATION_DOCS)
+CHECK_VIEWS = taskset -c $(VIEWS_CPUS) python3 scripts/check_views.py
+VIEWS_CASES := tests/cases/views
 
-.PHONY: views handoff
+.PHONY: views handoff check-views check-views-fails pin-table
 
 views: $(VIEWS_FILES)
 	@for file in $^; do \
@@ -33,6 +36,55 @@ views: $(VIEWS_FILES)
 
 handoff: views $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
+
+# view check
+# The report is a file, so the hand-off folder is written only after the
+# views that it holds have passed.
+VIEWS_CHECK = $(VIEWS_DIR)/check_views.txt
+VIEWS_CHECK_ARGS = --lef $(VIEWS_LEF) --netlist $(VIEWS_DIR)/donkey_chk.v --pg-netlist $(VIEWS_DIR)/donkey_chk_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/donkey_chk_$(corner).lib) $(foreach edge,west east north south,--pins $(edge)=flow/donkey_chk/pins_$(edge).txt)
+
+check-views: $(VIEWS_CHECK)
+
+$(VIEWS_CHECK): $(VIEWS_FILES) $(PIN_FILES) scripts/check_views.py
+	@if $(CHECK_VIEWS) $(VIEWS_CHECK_ARGS) > $@.tmp 2>&1; then \
+	  mv $@.tmp $@; cat $@; \
+	else \
+	  cat $@.tmp; rm -f $@.tmp; exit 1; \
+	fi
+
+# failing cases
+# Each case replaces one file of the small good set, since a later option
+# wins, and the check must fail on it with the message given.
+VIEWS_GOOD_ARGS = --lef $(VIEWS_CASES)/good.lef --netlist $(VIEWS_CASES)/good.v --pg-netlist $(VIEWS_CASES)/good_pg.v \
+  --liberty ss=$(VIEWS_CASES)/good_ss.lib --liberty ff=$(VIEWS_CASES)/good_ff.lib \
+  $(foreach edge,west east north south,--pins $(edge)=$(VIEWS_CASES)/pins_$(edge).txt)
+VIEWS_EXPECT = python3 scripts/expect_failure.py --says
+
+check-views-fails:
+	$(CHECK_VIEWS) $(VIEWS_GOOD_ARGS)
+	$(VIEWS_EXPECT) "west edge: place 2 holds lead_ld_addr[0], the pin order has lead_ld_valid[1]" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --lef $(VIEWS_CASES)/west_out_of_order.lef
+	$(VIEWS_EXPECT) "trail_lv_valid[0] is on M6, the pin order has M4" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --lef $(VIEWS_CASES)/east_wrong_layer.lef
+	$(VIEWS_EXPECT) "VSS has no pin shape on M8" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --lef $(VIEWS_CASES)/supply_without_m8.lef
+	$(VIEWS_EXPECT) "LEF: M3 is not covered by an obstruction" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --lef $(VIEWS_CASES)/m3_uncovered.lef
+	$(VIEWS_EXPECT) "ss model: LEF pin fault is missing" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --liberty ss=$(VIEWS_CASES)/missing_pin_ss.lib
+	$(VIEWS_EXPECT) "ff model: lead_ld_ready is an input, the LEF has an output" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --liberty ff=$(VIEWS_CASES)/wrong_direction_ff.lib
+	$(VIEWS_EXPECT) "netlist: lead_ld_addr is 3 bits wide, the LEF has 4" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --netlist $(VIEWS_CASES)/narrow_bus.v
+	$(VIEWS_EXPECT) "ss is not slower than ff" -- \
+	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --liberty ff=$(VIEWS_CASES)/slow_ff.lib
+	@echo "check_views: every bad case failed"
+
+# pin tables of the integration notes
+pin-table: $(VIEWS_LEF)
+	taskset -c $(VIEWS_CPUS) python3 scripts/pin_table.py --lef $(VIEWS_LEF) $(foreach edge,west east north south,--pins $(edge)=flow/donkey_chk/pins_$(edge).txt) \
+	  --out doc/integration_pins.rst
 
 # Run one openroad session of views.tcl with its own log and time: name, then settings
 define views_session
@@ -72,7 +124,7 @@ $(VIEWS_STAMPS)/spef.sha: $(VIEWS_DB) $(VIEWS_STAMPS)/parasitics.txt FORCE
 $(VIEW_CORNERS:%=$(VIEWS_STAMPS)/liberty_%.sha): $(VIEWS_STAMPS)/liberty_%.sha: $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_%.spef FORCE
 	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_$*.spef $(VIEWS_SCRIPT) $(LIBRARY) $(CONSTRAINTS)
 
-$(VIEWS_STAMPS)/sdc.sha: $(VIEWS_DB) $(VIEWS_SPEF) FORCE
+$(VIEW_MODES:%=$(VIEWS_STAMPS)/sdc_%.sha): $(VIEWS_STAMPS)/sdc_%.sha: $(VIEWS_DB) $(VIEWS_SPEF) FORCE
 	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SCRIPT) $(LIBRARY) $(CONSTRAINTS)
 
 # sessions
@@ -88,17 +140,12 @@ $(VIEWS_SPEF) &: $(VIEWS_STAMPS)/spef.sha
 $(VIEWS_LIBERTY): $(VIEWS_DIR)/donkey_chk_%.lib: $(VIEWS_STAMPS)/liberty_%.sha
 	$(call views_session,liberty_$*,VIEW=liberty CORNER=$*)
 
-$(VIEWS_SDC): $(VIEWS_STAMPS)/sdc.sha
-	$(call views_session,sdc,VIEW=sdc)
-
-# committed constraints
-$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_SDC): $(VIEWS_DIR)/donkey_chk_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
+	$(call views_session,sdc_$*,VIEW=sdc MODE=$*)
 
 # hand-off folder
 # The manifest is written last, so a folder without one was never completed.
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(VIEWS_CHECK)
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $@
 	@for file in $^; do \

@@ -24,7 +24,7 @@ MACRO_LEF := $(PLATFORM)/lef/fakeregfile_128x64.lef
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TEMPLATE := $(PLATFORM)/KLayout/asap7.lyt
 
-.PHONY: synth floorplan gpl resize place cts grt route eco final gds picture ir ci-place ci-place-fails check-floorplan check-floorplan-fails pins FORCE
+.PHONY: synth floorplan gpl resize place cts grt route eco final gds picture routed-picture ir ci-place ci-place-fails check-floorplan check-floorplan-fails pins FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -145,7 +145,15 @@ pins:
 -include mk/checks.mk mk/sim_checks.mk mk/layout_checks.mk mk/views.mk mk/latency.mk
 -include model/murphi/model.mk
 
-# routed layout picture for the README
-picture: $(BUILD)/6_final.gds
+# layout picture for the README, by unit with the pins
+PICTURE_DB ?= $(BUILD)/6_final.odb
+PICTURE_TSV ?= $(BUILD)/picture_instances.tsv
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_TSV=$(PICTURE_TSV) $(OPENROAD) scripts/dump_instances.tcl
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --dump $(PICTURE_TSV) \
+	  --out runs/images/layout.png
+
+# routed layout picture, M2 to M7
+routed-picture: $(BUILD)/6_final.gds
 	taskset -c $(CPUS) $(PYTHON_EXE) scripts/gds_picture.py --gds $(BUILD)/6_final.gds \
 	  --out runs/images/routed.png

@@ -23,7 +23,7 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - -
      - -
      - -
-     - 6,350 cells at 5 banks
+     - 6,350 (cell area at 5 banks)
      - first synthesis and bank count
    * - 002
      - detailed placement, first power grid

@@ -5,6 +5,8 @@ source flow/lib/libs.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/eco.tcl
+source flow/lib/eco_swap.tcl
 set_thread_count $threads
 
 open_stage $build_dir/5_2_route.odb {ss ff}
@@ -14,104 +16,119 @@ read_mode_sdc func
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set changes_report $build_dir/reports/eco_changes.txt
+
+# Sign-off's extraction read the routed design of run 007 as this stage
+# does, so the margins cover only small gaps. The SLVT limit is the
+# project's, from scripts/cell_targets.tcl.
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 2
+set eco_slvt_max_pct 32.0
 
 # extract the routed wires
+# Nothing is estimated beneath the SPEF, so that every net, a swapped
+# cell's among them, keeps its extracted wires while repair times it.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
-
-# Estimate from placement first, so that repair estimates the nets that it
-# changes from placement, since the database holds no global routes that it
-# can use. The SPEF then replaces the estimate on every net, read into each
-# corner on its own, since one read serves only the first corner's hold.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
-}
+read_extracted 5_2_route
 report_stage_timing extracted
 
 # stop here when the routed design has nothing to repair
-lassign [scene_slack ss max] setup_slack
-lassign [scene_slack ss min] hold_slack_ss
-lassign [scene_slack ff min] hold_slack_ff
+set routed_slacks [eco_slacks]
+lassign $routed_slacks setup_slack hold_slack_ss hold_slack_ff
 set slew_violations [sta::max_slew_violation_count]
-puts [format "eco: setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF, %d slew violations" \
-  $setup_slack $hold_slack_ss $hold_slack_ff $slew_violations]
+set notes [list "routed design: [slacks_text $routed_slacks], $slew_violations slew violations"]
+puts "eco: [lindex $notes 0]"
 if {$setup_slack >= 0 && $hold_slack_ss >= 0 && $hold_slack_ff >= 0 && $slew_violations == 0} {
   puts "eco: nothing to repair"
-  save_stage 5_3_eco
+  write_eco_changes $changes_report [concat $notes [list "nothing to repair"]] {}
+  save_eco_stage 5_3_eco
   exit
 }
+# Each step that gains is saved as a database of its own, and the best of
+# them becomes 5_3_eco at the end, so that a failed stage leaves none.
+set best_ps [tcl::mathfunc::min {*}$routed_slacks]
+set best_odb $build_dir/5_2_route.odb
+set kept_changes {}
 
-# note every cell's place and master before the edits
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# repair setup with threshold-voltage swaps only
+# The R, L and SL flavours of a cell share its outline and pins, so a swap
+# keeps every wire as routed. Moves that add, remove or resize cells are
+# left out, and so are pin swaps, which would move a wire to another pin.
+set before [eco_snapshot]
+repair_setup_in_place $eco_setup_margin_ps vt_swap \
+  {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp}
+report_stage_timing swapped
+
+# repair slew and hold with swaps too
+# A driver over its slew limit takes a faster flavour, and a path that
+# misses hold a slower one where its setup slack allows. Inserting cells
+# would need their nets routed again, and on the routed design of run 011
+# the detailed router then passed over the whole die and left about 1.5
+# million violations, so no cell is added here.
+set slew_swaps [repair_slew_by_swap]
+# A swap to a slower flavour adds up to about 10 ps on a cell.
+set hold_swaps 0
+foreach scene {ff ss} {
+  incr hold_swaps [repair_hold_by_swap $scene $eco_hold_margin_ps $eco_setup_margin_ps 10]
+}
+lappend notes "swaps for slew: $slew_swaps, for hold: $hold_swaps"
+puts "eco: [lindex $notes end]"
+# The timer leaves a swapped flip-flop's clock pin out of its clock
+# network until the constraints are read again.
+read_mode_sdc func
+unset_case_analysis [get_ports scan_en]
+report_stage_timing swapped_hold
+
+# check that the routing still fits every cell
+# No cell may move, and a new master must keep the old one's outline and
+# pin shapes; anything else fails the stage.
+set changes [eco_cell_changes $before 1]
+foreach change $changes {
+  puts "eco: swapped [join $change { }]"
+}
+if {![design_is_routed -verbose]} {
+  error "eco: the swapped design has unrouted nets"
 }
 
-# repair slew and load on the extracted wires
-repair_design -slew_margin 20 -verbose
-
-# repair setup, then hold, on the extracted wires
-# The margins cover the gap between this extraction and sign-off's.
-set eco_setup_margin_ps 15
-set eco_hold_margin_ps 5
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -setup -setup_margin $eco_setup_margin_ps -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
-set_dont_use $hold_cells
-
-# legalize the new and resized cells only
-# Every other cell is locked, so that the placement stays as it was routed.
-set changed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-puts "eco: [llength $changed] cells added or resized"
-
-# route again on fresh guides
-# Routing only the changed nets on guides read back from the database left
-# the router with hundreds of thousands of violations, so every signal
-# wire is dropped and the design is routed again from new guides.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-
-# keep the repair only where it gained
-# A new route moves every wire, and on run 008 it lost 28.6 ps of setup
-# that the repair had won. The worst of setup and hold slack decides.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
-}
+# time the swaps on fresh extraction
+read_extracted 5_3_eco_swapped
 report_stage_timing repaired
-set before_ps [expr {min($setup_slack, $hold_slack_ss, $hold_slack_ff)}]
-lassign [scene_slack ss max] setup_after
-lassign [scene_slack ss min] hold_after_ss
-lassign [scene_slack ff min] hold_after_ff
-set after_ps [expr {min($setup_after, $hold_after_ss, $hold_after_ff)}]
-puts [format "eco: worst slack %.1f ps before the repair, %.1f ps after" $before_ps $after_ps]
-if {$after_ps <= $before_ps} {
-  puts "eco: the repaired design is no better, so the routed database is kept"
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
-  exit
+lassign [cell_figures] cells area slvt
+set slvt_pct [expr {100.0 * $slvt / $cells}]
+if {$slvt_pct > $eco_slvt_max_pct} {
+  error [format "eco: SLVT share %.2f%% is over %.1f%%" $slvt_pct $eco_slvt_max_pct]
 }
-save_stage 5_3_eco
+
+# keep the swaps only where they gained
+# The worst of setup and hold slack decides, and the slew misses may not
+# grow.
+set swapped_slacks [eco_slacks]
+set swapped_ps [tcl::mathfunc::min {*}$swapped_slacks]
+set swapped_slews [sta::max_slew_violation_count]
+lappend notes "after [llength $changes] threshold-voltage swaps: [slacks_text $swapped_slacks], $swapped_slews slew violations" \
+  [format "SLVT share: %.2f%% (%d of %d cells)" $slvt_pct $slvt $cells]
+puts "eco: [lindex $notes end-1]"
+if {($swapped_ps > $best_ps && $swapped_slews <= $slew_violations) || ($swapped_ps >= $best_ps && $swapped_slews < $slew_violations)} {
+  save_eco_stage 5_3_eco_swapped
+  set best_ps $swapped_ps
+  set best_odb $build_dir/5_3_eco_swapped.odb
+  set kept_changes $changes
+  lappend notes "swaps kept"
+} else {
+  puts "eco: the swaps gained nothing, so the routed database is kept"
+  lappend notes "swaps gained nothing and are dropped"
+}
+
+# keep the best database as 5_3_eco
+# The routed database is kept when no step gained.
+puts [format "eco: worst slack %.1f ps before the repair, %.1f ps in 5_3_eco, from %s" \
+  [tcl::mathfunc::min {*}$routed_slacks] $best_ps [file tail $best_odb]]
+lappend notes "5_3_eco is [file tail $best_odb]"
+write_eco_changes $changes_report $notes $kept_changes
+if {$best_odb eq "$build_dir/5_2_route.odb"} {
+  file copy -force $best_odb $build_dir/5_3_eco.odb
+} else {
+  file rename -force $best_odb $build_dir/5_3_eco.odb
+}
+file delete $build_dir/5_3_eco_swapped.odb
+log_step "kept $build_dir/5_3_eco.odb"

@@ -337,7 +337,7 @@ Clocks
 
 ``clk`` (1.000 ns) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one.
 
-The register files have a balanced tree of their own, fed from the register tree so that they are clocked early. Each macro has a BUFx24 beside its clock pins, which drives their 50 fF in about 42 ps of slew at SS (a BUFx12f gave 64 ps against the 60 ps limit). A BUFx12f in the west channel drives the four leaf buffers of two rows, and these drivers are paired up the column to one root at its middle, so every macro sees the same stages and nearly the same wire. The root is fed from the point of the register tree nearby that makes the macros arrive 80 ps ahead of the registers' mean at the slow corner, with up to four delay buffers ahead of it where that point is too early. The clock stage prints each macro's arrival and stops when one is more than 30 ps from the aim. The early clock covers most of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. The port registers of ``clk`` that arrive more than 20 ps from the mean after the tree is built are moved to a leaf net nearby that arrives closer. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only, whose port registers must sit within 94 ps (5% of its period) of its mean arrival. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
+The register files have a balanced tree of their own, fed from the register tree so that they are clocked early. Each macro has a BUFx24 beside its clock pins, which drives their 50 fF in about 42 ps of slew at SS (a BUFx12f gave 64 ps against the 60 ps limit). A BUFx12f in the west channel drives the four leaf buffers of two rows, and these drivers are paired up the column to one root at its middle, so every macro sees the same stages and nearly the same wire. The root is fed from the point of the register tree nearby that makes the macros arrive 80 ps ahead of the registers' mean at the slow corner, with up to four delay buffers ahead of it where that point is too early. The clock stage prints each macro's arrival and stops when one is more than 30 ps from the aim. The early clock covers most of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only, whose port registers must sit within 94 ps (5% of its period) of its mean arrival. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
 
 Crossings
 ---------

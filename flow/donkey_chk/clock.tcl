@@ -44,14 +44,6 @@ repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 report_clock_tree $build_dir/reports/clock_tree_built.txt
 
-# bring the clk port registers close to the mean arrival
-# The clock plan allows 50 ps about the mean at the port registers. Those
-# more than 20 ps out move to a leaf net nearby that arrives closer, which
-# leaves room for routing to spread them. The hclk port registers keep
-# their tree, since 5% of its period is 94 ps.
-balance_port_registers clk 20 25
-reread_clocks
-
 # build the macro column's own tree and feed it ahead of the registers
 # An 80 ps lead at the slow corner covers most of the macros' 50 ps input
 # hold at the fast one and gives the read paths the same time, while the
@@ -92,6 +84,7 @@ set_dont_use $hold_cells
 report_hold_buffers $build_dir/reports/hold_buffers_cts.txt
 
 # legalize
+join_fence_group register_block
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

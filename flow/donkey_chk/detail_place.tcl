@@ -11,6 +11,7 @@ open_stage $build_dir/3_resized.odb
 read_mode_sdc func
 
 # legalize
+join_fence_group register_block
 detailed_placement
 optimize_mirroring
 check_placement -verbose

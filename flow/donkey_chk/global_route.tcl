@@ -34,6 +34,7 @@ report_stage_timing routed
 # first routed design passed the 320 ps limit at SS.
 repair_design -slew_margin 20
 global_route -start_incremental
+join_fence_group register_block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
@@ -48,6 +49,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set_dont_use $hold_cells
 global_route -start_incremental
+join_fence_group register_block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose

@@ -290,13 +290,15 @@ proc build_macro_clock_tree {rows pins leaf_master node_master wire_um} {
 }
 
 # Feed the macro tree's root from the register tree so that the macros
-# arrive the lead ahead of the registers' mean. The root is first hung on the point nearby that
-# arrives closest to the target less an estimate of the macro tree's
-# delay, then moved, with up to four delay buffers ahead of it, as the
-# measured delay asks. The best feed is kept. Each macro clock pin's
-# arrival is printed, and one outside the tolerance stops the stage. The
-# clocks must be read again after each change, since the timer leaves
-# pins that odb connects out of its clock network until then.
+# arrive the lead ahead of the registers' mean. The root is first hung on
+# the point nearby that arrives closest to the target less an estimate of
+# the macro tree's delay, then moved, with up to four delay buffers ahead
+# of it, as the measured delay asks. Without a delay buffer the point must
+# lie within half the radius, since the root's input broke the 60 ps clock
+# slew limit at SS on a wire of 50 um. The best feed is kept. Each macro
+# clock pin's arrival is printed, and one outside the tolerance stops the
+# stage. The clocks must be read again after each change, since the timer
+# leaves pins that odb connects out of its clock network until then.
 proc feed_macro_clock_tree {root leaves pins port lead_ps tolerance_ps radius_um tree_ps delay_master delay_ps} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set target_ps [expr {[mean_register_arrival_ps $port] - $lead_ps}]
@@ -313,7 +315,8 @@ proc feed_macro_clock_tree {root leaves pins port lead_ps tolerance_ps radius_um
     set choice_cost 1e9
     foreach count {0 1 2 3 4} {
       set aim_ps [expr {$target_ps - $tree_ps - $count * $delay_ps}]
-      set found [closest_clock_net $candidates $root_x $root_y $aim_ps $radius_um]
+      set reach_um [expr {$count ? $radius_um : $radius_um / 2.0}]
+      set found [closest_clock_net $candidates $root_x $root_y $aim_ps $reach_um]
       if {$found eq ""} {
         continue
       }
@@ -388,59 +391,6 @@ proc feed_macro_clock_tree {root leaves pins port lead_ps tolerance_ps radius_um
   if {$outside} {
     error "feed_macro_clock_tree: $outside macro clock pins outside $tolerance_ps ps of the target"
   }
-}
-
-# Move registers on port paths whose clock arrives more than the tolerance
-# from the clock's mean onto a tree net nearby that arrives closer to it.
-# Only registers on the ungated tree move, and only onto ungated nets, so
-# that no register changes its clock gate.
-proc balance_port_registers {port tolerance_ps radius_um} {
-  sta::find_timing_cmd 0
-  set mean [mean_register_arrival_ps $port]
-  set candidates [clock_net_candidates $port]
-  set tree {}
-  foreach candidate $candidates {
-    dict set tree [lindex $candidate 0] 1
-  }
-  # Each net takes a few moved registers at most, so that its own
-  # registers keep their arrival.
-  set max_added 6
-  set added {}
-  set moved 0
-  set skipped 0
-  foreach name [port_register_clock_pins $port] {
-    set arrival [clock_arrival_ps $name]
-    if {$arrival eq "" || abs($arrival - $mean) <= $tolerance_ps} {
-      continue
-    }
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set current [$iterm getNet]
-    if {![dict exists $tree $current]} {
-      incr skipped
-      continue
-    }
-    lassign [iterm_xy $iterm] x y
-    set best [closest_clock_net $candidates $x $y $mean $radius_um 1 $current]
-    if {$best eq ""} {
-      incr skipped
-      continue
-    }
-    lassign $best net new_ps distance
-    if {abs($new_ps - $mean) > abs($arrival - $mean) - $tolerance_ps / 2.0} {
-      incr skipped
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    incr moved
-    dict incr added $net
-    if {[dict get $added $net] >= $max_added} {
-      set candidates [lsearch -all -inline -not -index 0 $candidates $net]
-    }
-    puts [format "balance_port_registers: %s from %.1f ps to about %.1f ps on %s" $name $arrival $new_ps [$net getName]]
-  }
-  puts [format "balance_port_registers: %s mean %.1f ps, %d registers moved, %d left" $port $mean $moved $skipped]
 }
 
 # Count the hold buffers that repair inserted, those among them that end

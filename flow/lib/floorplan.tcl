@@ -183,3 +183,51 @@ proc fence_cells {name cells box} {
   puts [format "fence_cells: %s holds %d cells, %.1f um2 in %.1f um2 (%.0f%%)" \
     $name [llength $cells] $area $fence_area [expr {100.0 * $area / $fence_area}]]
 }
+
+# Add to a fence's group the cells that drive only its members, such as
+# the clock, hold and repair buffers that later stages insert. Cells outside
+# every group are legalized outside an exclusive fence, which would leave
+# the fence's own buffers up to its height away. Chains are followed by
+# repeating the pass.
+proc join_fence_group {name} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "join_fence_group: no group $name"
+  }
+  set joined 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load eq $iterm} {
+            continue
+          }
+          incr loads
+          set other [[$load getInst] getGroup]
+          if {$other eq "NULL" || [$other getName] ne $name} {
+            set inside 0
+          }
+        }
+      }
+      if {$loads && $inside} {
+        $group addInst $inst
+        incr added
+      }
+    }
+    incr joined $added
+    if {!$added} {
+      break
+    }
+  }
+  puts "join_fence_group: $joined cells joined $name"
+}

@@ -45,17 +45,16 @@ estimate_parasitics -placement
 report_clock_tree $build_dir/reports/clock_tree_built.txt
 
 # build the macro column's own tree and feed it ahead of the registers
-# An 80 ps lead at the slow corner covers most of the macros' 50 ps input
-# hold at the fast one and gives the read paths the same time, while the
-# write and read command paths into the macros have several hundred ps to
-# spare. The lead is taken from the mean after the long wires are buffered,
-# since that buffering delays the registers by about 50 ps. A BUFx24
-# drives each macro's two 25 fF clock pins in about 42 ps of slew at SS,
-# where a BUFx12f gave 64 ps against the 60 ps limit.
-# The macro tree's wires may run to 70 um, since each of its drivers
-# serves a few pins only, and a repeater on the two longest wires made
-# the macros arrive 8 ps too late for the lead.
-set macro_clock_lead_ps 80
+# A 50 ps lead at the slow corner covers part of the macros' 50 ps input
+# hold and gives the read paths the same time, while the write and read
+# command paths into the macros have several hundred ps to spare. 80 ps
+# was aimed at first, but no point of the register tree near the column's
+# middle arrives early enough for it without a long wire that breaks the
+# clock slew limit. A BUFx24 drives each macro's two 25 fF clock pins in
+# about 42 ps of slew at SS, where a BUFx12f gave 64 ps against the 60 ps
+# limit. The macro tree's wires may run to 70 um, since each of its
+# drivers serves a few pins only.
+set macro_clock_lead_ps 50
 lassign [build_macro_clock_tree [macro_rows [macro_insts]] $macro_clock_pins BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L 70] \
   macro_root macro_leaves
 reread_clocks

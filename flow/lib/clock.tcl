@@ -79,7 +79,8 @@ proc mean_register_arrival_ps {clock} {
   return [expr {$total / $count}]
 }
 
-# Tree nets of one clock, each with its pins' locations and arrivals.
+# Tree nets of one clock, each with its pins' locations and arrivals, and
+# whether the pin drives the net.
 # The delay chains that balance the gated trees and the macro clock nets
 # are left out.
 proc clock_net_candidates {port} {
@@ -94,7 +95,7 @@ proc clock_net_candidates {port} {
     foreach iterm [$net getITerms] {
       set arrival [clock_arrival_ps [iterm_name $iterm]]
       if {$arrival ne ""} {
-        lappend points [list {*}[iterm_xy $iterm] $arrival]
+        lappend points [list {*}[iterm_xy $iterm] $arrival [$iterm isOutputSignal]]
       }
     }
     if {[llength $points]} {
@@ -116,9 +117,10 @@ proc clock_wire_ps {length_um segments} {
 }
 
 # Pin of a candidate net whose arrival, plus the wire from it, comes
-# closest to the target at the point x y, within a radius; a list of net,
-# arrival there, distance and the pin's location, or empty
-proc closest_clock_net {candidates x y target_ps radius_um {segments 1} {skip ""}} {
+# closest to the target at the point x y, within a radius, among the
+# drivers only if asked; a list of net, arrival there, distance and the
+# pin's location, or empty
+proc closest_clock_net {candidates x y target_ps radius_um {segments 1} {skip ""} {drivers_only 0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set best ""
   set best_cost 1e9
@@ -128,7 +130,10 @@ proc closest_clock_net {candidates x y target_ps radius_um {segments 1} {skip ""
       continue
     }
     foreach point $points {
-      lassign $point px py arrival
+      lassign $point px py arrival driver
+      if {$drivers_only && !$driver} {
+        continue
+      }
       set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
       if {$distance > $radius_um} {
         continue
@@ -294,8 +299,9 @@ proc build_macro_clock_tree {rows pins leaf_master node_master wire_um} {
 # the point nearby that arrives closest to the target less an estimate of
 # the macro tree's delay, then moved, with up to four delay buffers ahead
 # of it, as the measured delay asks. Without a delay buffer the point must
-# lie within half the radius, since the root's input broke the 60 ps clock
-# slew limit at SS on a wire of 50 um. The best feed is kept. Each macro
+# be a driver's output, since the root's input, hung on the far end of a
+# long trunk net, broke the 60 ps clock slew limit at SS. The best feed is
+# kept. Each macro
 # clock pin's arrival is printed, and one outside the tolerance stops the
 # stage. The clocks must be read again after each change, since the timer
 # leaves pins that odb connects out of its clock network until then.
@@ -315,8 +321,7 @@ proc feed_macro_clock_tree {root leaves pins port lead_ps tolerance_ps radius_um
     set choice_cost 1e9
     foreach count {0 1 2 3 4} {
       set aim_ps [expr {$target_ps - $tree_ps - $count * $delay_ps}]
-      set reach_um [expr {$count ? $radius_um : $radius_um / 2.0}]
-      set found [closest_clock_net $candidates $root_x $root_y $aim_ps $reach_um]
+      set found [closest_clock_net $candidates $root_x $root_y $aim_ps $radius_um 1 "" [expr {$count == 0}]]
       if {$found eq ""} {
         continue
       }

@@ -65,7 +65,7 @@ $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/donkey_chk/detail_route.tcl $(LIBRARY)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/donkey_chk/eco.tcl flow/lib/eco.tcl flow/lib/eco_swap.tcl $(LIBRARY) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/donkey_chk/eco.tcl flow/donkey_chk/eco_apply.tcl flow/lib/eco.tcl flow/lib/eco_swap.tcl $(LIBRARY) $(CONSTRAINTS)
 
 $(STAMPS)/final.sha: $(BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/donkey_chk/finish.tcl $(LIBRARY) $(CONSTRAINTS)
@@ -103,6 +103,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(STAGE) eco $(OPENROAD) flow/donkey_chk/eco.tcl
+	$(STAGE) eco_apply $(OPENROAD) flow/donkey_chk/eco_apply.tcl
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	$(STAGE) final $(OPENROAD) flow/donkey_chk/finish.tcl

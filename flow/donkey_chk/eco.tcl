@@ -41,13 +41,10 @@ puts "eco: [lindex $notes 0]"
 if {$setup_slack >= 0 && $hold_slack_ss >= 0 && $hold_slack_ff >= 0 && $slew_violations == 0} {
   puts "eco: nothing to repair"
   write_eco_changes $changes_report [concat $notes [list "nothing to repair"]] {}
-  save_eco_stage 5_3_eco
+  write_eco_swaps {}
   exit
 }
-# Each step that gains is saved as a database of its own, and the best of
-# them becomes 5_3_eco at the end, so that a failed stage leaves none.
 set best_ps [tcl::mathfunc::min {*}$routed_slacks]
-set best_odb $build_dir/5_2_route.odb
 set kept_changes {}
 
 # repair setup with threshold-voltage swaps only
@@ -109,9 +106,6 @@ lappend notes "after [llength $changes] threshold-voltage swaps: [slacks_text $s
   [format "SLVT share: %.2f%% (%d of %d cells)" $slvt_pct $slvt $cells]
 puts "eco: [lindex $notes end-1]"
 if {($swapped_ps > $best_ps && $swapped_slews <= $slew_violations) || ($swapped_ps >= $best_ps && $swapped_slews < $slew_violations)} {
-  save_eco_stage 5_3_eco_swapped
-  set best_ps $swapped_ps
-  set best_odb $build_dir/5_3_eco_swapped.odb
   set kept_changes $changes
   lappend notes "swaps kept"
 } else {
@@ -119,16 +113,9 @@ if {($swapped_ps > $best_ps && $swapped_slews <= $slew_violations) || ($swapped_
   lappend notes "swaps gained nothing and are dropped"
 }
 
-# keep the best database as 5_3_eco
-# The routed database is kept when no step gained.
-puts [format "eco: worst slack %.1f ps before the repair, %.1f ps in 5_3_eco, from %s" \
-  [tcl::mathfunc::min {*}$routed_slacks] $best_ps [file tail $best_odb]]
-lappend notes "5_3_eco is [file tail $best_odb]"
+# write the swaps for eco_apply.tcl
+# This session's database is not saved, because the extraction encodes
+# every net's wires anew, and a database saved after it streamed a GDS with
+# 8 wires missing and 12,757 rule markers beyond a stock block (run 011).
 write_eco_changes $changes_report $notes $kept_changes
-if {$best_odb eq "$build_dir/5_2_route.odb"} {
-  file copy -force $best_odb $build_dir/5_3_eco.odb
-} else {
-  file rename -force $best_odb $build_dir/5_3_eco.odb
-}
-file delete $build_dir/5_3_eco_swapped.odb
-log_step "kept $build_dir/5_3_eco.odb"
+write_eco_swaps $kept_changes

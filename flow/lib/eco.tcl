@@ -47,12 +47,15 @@ proc repair_setup_in_place {margin_ps sequence skip_flags} {
   return [rsz::repair_setup [sta::time_ui_sta $margin_ps] 1.0 10000 -1 1 1 1 $sequence "" {*}$skip]
 }
 
-# Save a stage without the parasitics that extract_parasitics left in the
-# database; the SPEF holds them, and the final stage extracts again.
-proc save_eco_stage {name} {
-  set block [ord::get_db_block]
-  $block destroyParasitics [$block getNets]
-  save_stage $name
+# Write the kept swaps as instance and new master, one a line
+proc write_eco_swaps {changes} {
+  set channel [open $::build_dir/5_3_eco_swaps.txt w]
+  foreach change $changes {
+    lassign $change name old new
+    puts $channel [list $name $new]
+  }
+  close $channel
+  puts "eco: [llength $changes] swaps written to $::build_dir/5_3_eco_swaps.txt"
 }
 
 # Every instance's place, orientation, status and master, by name

@@ -40,7 +40,11 @@ proc scan_source {inst} {
   if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
     return ""
   }
-  set net [[$inst findITerm SI] getNet]
+  return [net_source_flop [[$inst findITerm SI] getNet]]
+}
+
+# Follow a net back through buffers to the scan flop that drives it.
+proc net_source_flop {net} {
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -63,8 +67,15 @@ proc scan_source {inst} {
 }
 
 # An endpoint is explained by a clock gate if its own flop, the flop that
-# drives its SI or the flop that starts its path hangs behind one.
+# drives its SI or the flop that starts its path hangs behind one. A port
+# is explained if the flop that drives it through buffers does, as at the
+# end of a scan chain.
 proc gated_endpoint {pin} {
+  set bterm [[ord::get_db_block] findBTerm $pin]
+  if {$bterm ne "NULL"} {
+    set source [net_source_flop [$bterm getNet]]
+    return [expr {$source ne "" && [behind_clock_gate $source]}]
+  }
   if {![regexp {^(.*)/(SI|D)$} $pin -> name]} {
     return 0
   }

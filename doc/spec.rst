@@ -387,7 +387,29 @@ The bank count sets how far the leading thread may run ahead: 128 loads a bank, 
 RTL freeze
 ----------
 
-The RTL is frozen at five banks, with the outline derived below: core 63.936 x 319.140 um, die 68.256 x 323.460 um, 51.87% starting utilization. The first routed design (run 006) failed sign-off only on physical checks, and the benches reach 99.6% of the RTL's lines and 98.8% of its branches. A later change to the RTL, the bank count or the outline needs a reason from a report, a review finding or a failing test, and the landing checks run coverage from the freeze on.
+The RTL is frozen at five banks, with the outline derived below. The first routed design (run 006) failed sign-off only on physical checks, and the benches reach 99.6% of the RTL's lines and 98.8% of its branches. A later change to the RTL, the bank count or the outline needs a reason from a report, a review finding or a failing test, and the landing checks run coverage from the freeze on. The one change since, to ``INJECT`` bit 31, came from a failing test (run 010).
+
+The outline comes from the synthesis report at the freeze, 52% starting utilization and an aspect ratio of 5. The floorplan script places these numbers and derives them again from the current report, and it stops when the two differ by more than one grid step (0.432 um across, 0.27 um up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard-cell area at the freeze
+     - 6,089.5 um2 (6,117.5 um2 after the ``INJECT`` change)
+   * - Macro area, 16 x 8.36 x 33.6 um
+     - 4,494.3 um2
+   * - Core area at 52%
+     - 20,353.5 um2
+   * - Core width, the square root of a fifth of the area, on the 0.432 um grid
+     - 63.936 um
+   * - Core height, the area over the width before rounding, on the 0.27 um grid
+     - 319.140 um
+   * - Die, with a 2.16 um margin on each side
+     - 68.256 x 323.460 um (22,078.1 um2)
+   * - Starting utilization, frozen outline
+     - 51.87% (52.01% after the ``INJECT`` change)
 
 Floorplan
 =========

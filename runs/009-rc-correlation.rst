@@ -307,4 +307,4 @@ The setup margin of the repair on routed parasitics should stay at 50 ps. With t
 Not checked
 ===========
 
-The new values were only re-estimated on run 007's guides. No stage was run with them, so their effect on repair, on the tree and on the routed result is not known. The fit and the slack comparison are at SS only. The per-sink wire delays were compared on the worst path with platform values only, and not after the fit. Neither the 29 worst-path nets nor the 20 endpoints were kept out of the fit, so the agreement on them is not an independent test. The bus group is every signal net of 100 um or more, not the buses of the bus plan one by one.
+Here the new values were only re-estimated on run 007's guides. Run 011 then used them in every stage, and its extraction read the worst setup slack 16 ps below the estimate at global routing, against 54 ps in run 007. The fit and the slack comparison are at SS only. The per-sink wire delays were compared on the worst path with platform values only, and not after the fit. Neither the 29 worst-path nets nor the 20 endpoints were kept out of the fit, so the agreement on them is not an independent test. The bus group is every signal net of 100 um or more, not the buses of the bus plan one by one.

@@ -88,3 +88,30 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - -
      - 7,551
      - repair on the routed design
+   * - 009
+     - estimate against extraction on run 007's databases
+     - -3.0
+     - -6.6
+     - -
+     - -
+     - -
+     - -
+     - RC correlation
+   * - 010
+     - bench on the RTL, with the review case and polling tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench cases, INJECT fix
+   * - 011
+     - repair stage on the routed design, fitted RC, macro tree, register fence
+     - +6.5
+     - 0
+     - +2.0
+     - 0
+     - -
+     - 7,800
+     - macro clock tree, fence, swaps

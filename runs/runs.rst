@@ -115,3 +115,21 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - -
      - 7,800
      - macro clock tree, fence, swaps
+   * - 012
+     - make signoff from a clean checkout of 012869d, full sign-off and own checks
+     - +11.0
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 7,871
+     - clean-checkout sign-off
+   * - 013
+     - signoff run --release on run 012's build
+     - +11.0
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 7,871
+     - release 1.0

@@ -24,6 +24,11 @@ foreach inst [macro_insts] {
   }
 }
 
+# give each side of the column its own copy of a gate that clocks both
+split_gates_at_column 8
+join_fence_group register_block
+detailed_placement
+
 # estimate clock wires with the fitted clock values
 estimate_parasitics -placement
 

@@ -616,6 +616,88 @@ proc center_clock_leaf_buffers {limit_um} {
   puts "center_clock_leaf_buffers: $moved leaf buffers moved"
 }
 
+# Give a clock gate whose registers lie on both sides of the macro column a
+# copy on the far side, so that each side's gated tree stays on its side.
+# Only M6 crosses the column, where the buses to the east macros take the
+# tracks, so the read-port event tree's crossing wires went round the
+# column's end and reached 151.8 ps of slew at SS. The copy shares the
+# gate's clock, enable and test pins; the ungated clock tree then makes the
+# crossing. Registers beyond the column's ends stay with the gate. Returns
+# the copies.
+proc split_gates_at_column {min_loads} {
+  set block [ord::get_db_block]
+  set xl 1e18
+  set xh -1e18
+  set yl 1e18
+  set yh -1e18
+  foreach macro [macro_insts] {
+    set box [$macro getBBox]
+    set xl [expr {min($xl, [$box xMin])}]
+    set xh [expr {max($xh, [$box xMax])}]
+    set yl [expr {min($yl, [$box yMin])}]
+    set yh [expr {max($yh, [$box yMax])}]
+  }
+  set copies {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sides {west {} east {}}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < $yl || $y > $yh} {
+        continue
+      }
+      if {$x < $xl} {
+        dict lappend sides west $iterm
+      } elseif {$x > $xh} {
+        dict lappend sides east $iterm
+      }
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set far [expr {$gate_x < ($xl + $xh) / 2 ? "east" : "west"}]
+    set loads [dict get $sides $far]
+    if {[llength $loads] < $min_loads} {
+      continue
+    }
+    set name "[$gate getName]_$far"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_$far"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    $copy setOrient [$gate getOrient]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "split_gates_at_column: %s takes %d of %s's %s registers at %.1f %.1f" $name [llength $loads] [$gate getName] $far [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  puts "split_gates_at_column: [llength $copies] gates copied"
+  return $copies
+}
+
 # Give the buffers that a clock net drives another master
 proc resize_clock_loads {name master} {
   set net [[ord::get_db_block] findNet $name]

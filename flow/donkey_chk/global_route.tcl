@@ -29,15 +29,63 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 estimate_parasitics -global_routing
 report_stage_timing routed
 
+# Repair the slew of nets with many loads against a wider margin. In run
+# 015 the extracted slew at SS of nets with 25 loads or more read up to
+# 1.47 times the global-routing estimate, against about 1.1 for most nets:
+# the detailed router builds them on M2 and M3 with a via stack to each
+# load, which doubled the driver's resistance on the 100-load select net
+# (1.56 kOhm against 0.83) while the capacitance agreed within 10%. Of 594
+# such nets, 22 loads of that select net broke the 320 ps limit at 323 ps
+# after an estimate of 236 ps. A 40% margin aims at 192 ps, which that
+# ratio takes to 282 ps. It must follow repair_design in the same session,
+# which sets up the legalizer that the net repair uses.
+proc wide_nets {min_loads} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {[$net getSigType] eq "SIGNAL" && $loads >= $min_loads && [llength [get_nets -quiet [$net getName]]]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc repair_wide_nets {min_loads margin_pct} {
+  set nets [wide_nets $min_loads]
+  set cells [llength [get_cells *]]
+  set before [worst_load_slew_ps $nets]
+  foreach name $nets {
+    rsz::repair_net_cmd [get_nets $name] 0 $margin_pct 0
+  }
+  puts [format "repair_wide_nets: %d nets of %d loads or more, worst slew %.1f ps before, %d buffers added" \
+    [llength $nets] $min_loads $before [expr {[llength [get_cells *]] - $cells}]]
+}
+
+proc worst_load_slew_ps {nets} {
+  set worst 0
+  foreach name $nets {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # repair slew and load on routed wires
 # The margin covers the gap to the extracted wires, on which 30 pins of the
 # first routed design passed the 320 ps limit at SS.
 repair_design -slew_margin 20
+repair_wide_nets 20 40
 global_route -start_incremental
 join_fence_group register_block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+puts [format "repair_wide_nets: worst slew %.1f ps after rerouting" [worst_load_slew_ps [wide_nets 20]]]
 
 # repair setup and hold on routed wires
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -40,11 +40,20 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 center_clock_leaf_buffers 15
 
-# keep the gated trees' roots small
-# Each drives a few buffers only and must fit beside its clock gate.
+# keep the gated trees' roots small where they drive a few buffers
+# Such a root must fit beside its clock gate. The east copy of the
+# read-port event gate has a root that drives 16 buffers over 30 um, which
+# a BUFx12f reached in 65 ps of slew at SS after extraction (run 018) and a
+# BUFx24 in 51 ps by the global-routing estimate, so a root that drives
+# more than 8 stays a BUFx24.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    resize_clock_loads [[[$inst findITerm GCLK] getNet] getName] BUFx12f_ASAP7_75t_L
+    set gclk [[[$inst findITerm GCLK] getNet] getName]
+    if {[clock_load_fanout $gclk] <= 8} {
+      resize_clock_loads $gclk BUFx12f_ASAP7_75t_L
+    } else {
+      puts "clock: the root of $gclk drives [clock_load_fanout $gclk] buffers and stays $clock_root_buffer"
+    }
   }
 }
 set_propagated_clock [all_clocks]

@@ -698,6 +698,25 @@ proc split_gates_at_column {min_loads} {
   return $copies
 }
 
+# The most loads that a buffer on a clock net drives
+proc clock_load_fanout {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "clock_load_fanout: no net $name"
+  }
+  set most 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set most [expr {max($most, [llength [$out getITerms]] - 1)}]
+      }
+    }
+  }
+  return $most
+}
+
 # Give the buffers that a clock net drives another master
 proc resize_clock_loads {name master} {
   set net [[ord::get_db_block] findNet $name]

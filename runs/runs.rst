@@ -169,3 +169,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 7,877
      - release 1.1
+   * - 018
+     - final database from run 015's placement with commit 8485305, own clock-slew check, no signoff run
+     - +8.7
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 7,871
+     - gate copies and wide-net repair

@@ -178,3 +178,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0 (router)
      - 7,871
      - gate copies and wide-net repair
+   * - 019
+     - make signoff from a clean checkout of 8485305, sign-off and four own checks
+     - +8.7
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,871
+     - SIGNOFF PASS; clock slew at SS open

@@ -37,28 +37,50 @@ report_stage_timing routed
 # (1.56 kOhm against 0.83) while the capacitance agreed within 10%. Of 594
 # such nets, 22 loads of that select net broke the 320 ps limit at 323 ps
 # after an estimate of 236 ps. A 40% margin aims at 192 ps, which that
-# ratio takes to 282 ps. It must follow repair_design in the same session,
-# which sets up the legalizer that the net repair uses.
-proc wide_nets {min_loads} {
+# ratio takes to 282 ps. Long nets need it too: in runs 019 and 020 the
+# worst extracted pins were the far loads of two-load nets that cross the
+# column and run over 100 um along it, at 1.36 and 1.45 times the estimate
+# (319.0 ps after 235.2, 351.9 ps after 242.3). A net of either kind is
+# repaired again after timing repair, whose gate clones had added two far
+# loads to a 33-load net that the first pass had brought to 192 ps, and
+# which then read 327.2 ps after extraction (run 020). The net repair must
+# follow repair_design in the same session, which sets up the legalizer
+# that it uses.
+proc wide_nets {min_loads min_span_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || ![llength [get_nets -quiet [$net getName]]]} {
+      continue
+    }
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    if {[$net getSigType] eq "SIGNAL" && $loads >= $min_loads && [llength [get_nets -quiet [$net getName]]]} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span 0
+    if {[llength $xs]} {
+      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    }
+    if {$loads >= $min_loads || $span >= $min_span_um} {
       lappend nets [$net getName]
     }
   }
   return $nets
 }
 
-proc repair_wide_nets {min_loads margin_pct} {
-  set nets [wide_nets $min_loads]
+proc repair_wide_nets {min_loads min_span_um margin_pct} {
+  set nets [wide_nets $min_loads $min_span_um]
   set cells [llength [get_cells *]]
   set before [worst_load_slew_ps $nets]
   foreach name $nets {
     rsz::repair_net_cmd [get_nets $name] 0 $margin_pct 0
   }
-  puts [format "repair_wide_nets: %d nets of %d loads or more, worst slew %.1f ps before, %d buffers added" \
-    [llength $nets] $min_loads $before [expr {[llength [get_cells *]] - $cells}]]
+  puts [format "repair_wide_nets: %d nets of %d loads or %.0f um or more, worst slew %.1f ps before, %d buffers added" \
+    [llength $nets] $min_loads $min_span_um $before [expr {[llength [get_cells *]] - $cells}]]
 }
 
 proc worst_load_slew_ps {nets} {
@@ -79,13 +101,13 @@ proc worst_load_slew_ps {nets} {
 # The margin covers the gap to the extracted wires, on which 30 pins of the
 # first routed design passed the 320 ps limit at SS.
 repair_design -slew_margin 20
-repair_wide_nets 20 40
+repair_wide_nets 20 100 40
 global_route -start_incremental
 join_fence_group register_block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-puts [format "repair_wide_nets: worst slew %.1f ps after rerouting" [worst_load_slew_ps [wide_nets 20]]]
+puts [format "repair_wide_nets: worst slew %.1f ps after rerouting" [worst_load_slew_ps [wide_nets 20 100]]]
 
 # repair setup and hold on routed wires
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -96,12 +118,21 @@ repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -verb
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set_dont_use $hold_cells
+# The second pass put a buffer on the SCB head loop's select, which cost
+# 12 ps of setup (37.2 ps at this stage), so setup is repaired once more,
+# without gate clones, and hold after it (49.2 ps and 0.2 ps).
+repair_wide_nets 20 100 40
+repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -skip_gate_cloning -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set_dont_use $hold_cells
 global_route -start_incremental
 join_fence_group register_block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 estimate_parasitics -global_routing
+puts [format "repair_wide_nets: worst slew %.1f ps after rerouting" [worst_load_slew_ps [wide_nets 20 100]]]
 
 report_clock_tree $build_dir/reports/clock_tree_grt.txt
 report_stage_timing grt

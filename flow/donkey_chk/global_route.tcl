@@ -20,7 +20,8 @@ set_dont_use $dont_use_place
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
-# route
+# route, with the clock nets that cross the column on the root nets' rule
+rule_clock_crossings
 set congestion_report $build_dir/reports/congestion.rpt
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
   write_db $build_dir/5_1_grt-failed.odb

@@ -616,16 +616,8 @@ proc center_clock_leaf_buffers {limit_um} {
   puts "center_clock_leaf_buffers: $moved leaf buffers moved"
 }
 
-# Give a clock gate whose registers lie on both sides of the macro column a
-# copy on the far side, so that each side's gated tree stays on its side.
-# Only M6 crosses the column, where the buses to the east macros take the
-# tracks, so the read-port event tree's crossing wires went round the
-# column's end and reached 151.8 ps of slew at SS. The copy shares the
-# gate's clock, enable and test pins; the ungated clock tree then makes the
-# crossing. Registers beyond the column's ends stay with the gate. Returns
-# the copies.
-proc split_gates_at_column {min_loads} {
-  set block [ord::get_db_block]
+# The macro column's bounding box in database units: x and y low, x and y high
+proc macro_column_box {} {
   set xl 1e18
   set xh -1e18
   set yl 1e18
@@ -637,6 +629,20 @@ proc split_gates_at_column {min_loads} {
     set yl [expr {min($yl, [$box yMin])}]
     set yh [expr {max($yh, [$box yMax])}]
   }
+  return [list $xl $yl $xh $yh]
+}
+
+# Give a clock gate whose registers lie on both sides of the macro column a
+# copy on the far side, so that each side's gated tree stays on its side.
+# Only M6 crosses the column, where the buses to the east macros take the
+# tracks, so the read-port event tree's crossing wires went round the
+# column's end and reached 151.8 ps of slew at SS. The copy shares the
+# gate's clock, enable and test pins; the ungated clock tree then makes the
+# crossing. Registers beyond the column's ends stay with the gate. Returns
+# the copies.
+proc split_gates_at_column {min_loads} {
+  set block [ord::get_db_block]
+  lassign [macro_column_box] xl yl xh yh
   set copies {}
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -696,6 +702,53 @@ proc split_gates_at_column {min_loads} {
   }
   puts "split_gates_at_column: [llength $copies] gates copied"
   return $copies
+}
+
+# Give the clock nets that cross the macro column the non-default rule of
+# the trees' root nets. The root nets, which carry that rule, crossed the
+# column straight in every routed run, while crossing nets without it had
+# their routes sent round the column's end or to the die's edge: in run
+# 020 a repeater's net to a log gate on the far side went to x = 0 at
+# global routing and read 91.5 ps of slew at SS after extraction, where
+# run 019 routed the same net straight in 41.0 ps. Returns the nets.
+proc rule_clock_crossings {} {
+  set block [ord::get_db_block]
+  lassign [macro_column_box] xl yl xh yh
+  set rule NULL
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      break
+    }
+  }
+  if {$rule eq "NULL"} {
+    error "rule_clock_crossings: no clock net has a non-default rule"
+  }
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set west 0
+    set east 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < $yl || $y > $yh} {
+        continue
+      }
+      if {$x < $xl} {
+        incr west
+      } elseif {$x > $xh} {
+        incr east
+      }
+    }
+    if {$west && $east} {
+      $net setNonDefaultRule $rule
+      lappend ruled [$net getName]
+    }
+  }
+  puts "rule_clock_crossings: [llength $ruled] clock nets cross the column and take [$rule getName]: $ruled"
+  return $ruled
 }
 
 # The most loads that a buffer on a clock net drives

@@ -187,3 +187,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 7,871
      - SIGNOFF PASS; clock slew at SS open
+   * - 020
+     - make signoff from a clean checkout of bd212e0, full sign-off and own checks
+     - +13.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 7,874
+     - data slew on long nets, one clock crossing

@@ -124,7 +124,7 @@ Below them the block's own grid runs M1 and M2 rails, M5 and M6 straps, and M7 s
 
 Your grid connects to the block on the same 10.8 um pitch. Align your M9 straps with the block's M9 pins and run them over the pins, which connects them by overlap along the whole length of the strip. Your M8 straps from the cores can meet the M8 pins at the same y positions. The M8 pins stop short of the die edges (``VSS`` 3.52 um from the west edge, ``VDD`` 6.72 um), and the space between is free on M8, so extend your straps over it onto the pins.
 
-The sign-off run of the routed design (run 015) gives a static drop of 1.46% at TT with 160.9 mW, with each macro counted at 2 mW as the specification sets (section *Power*). Both figures are estimates.
+The sign-off run of the routed design (run 021) gives a static drop of 1.46% at TT with 160.9 mW, with each macro counted at 2 mW as the specification sets (section *Power*). Both figures are estimates.
 
 Clocks and resets
 =================
@@ -145,7 +145,7 @@ Clocks and resets
      - the register block (AHB-Lite subordinate)
      - 222 to 324
 
-The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (32.9 ps at SS in run 015). The macros have trees of their own, fed from the register tree, and are clocked 48 to 56 ps ahead of the mean, which widens the spread of the insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
+The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (32.9 ps at SS in run 021). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 2.3 ps of that aim at the clock stage in run 021), which widens the spread of the insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
 
 Both resets are active low and used synchronously, so both clocks must run while a reset is low.
 
@@ -337,29 +337,10 @@ The parasitics come from the platform's one set of extraction rules, so the thre
 
 The ``fakeregfile_128x64`` macros have a typical view only. Every corner uses it, with a derate of 10% on the macro instances in place of the 5% on the rest of the block. Every figure at SS and FF that includes paths through the macros is therefore an estimate. The port arcs start or end at registers next to the pins, so the models' arcs do not pass through the macros, but the block's own slacks at SS and FF below do.
 
-What is open
-============
+Sign-off status
+===============
 
-The block is not yet signed off. Run 015, one ``make signoff`` from a clean checkout, meets setup and hold in both modes at SS, TT and FF (setup +12.0 ps at SS, hold +2.0 ps at SS and +2.2 ps at FF, estimates), meets clock-pin slew at TT and passes DRC and LVS. The table gives what it misses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 10 20
-
-   * - Item
-     - Figure
-     - Run
-     - Limit
-   * - Data slew
-     - 22 pins over at SS and 40 at FF, worst 330.8 ps at FF, all loads of one select net of the SCB write path
-     - 015
-     - 320 ps
-   * - Clock tree slew at SS
-     - 3 pins over, worst 80.4 ps at the root of the log gate's tree
-     - 015
-     - 60 ps
-
-Both misses lie inside the block. The port arcs of the models meet their budgets, so you can plan the chip on them. Take the figures from the latest hand-off, since the next routed design is meant to remove both.
+The block is signed off. Run 021, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS: setup and hold are met in both modes at SS, TT and FF (setup +6.0 ps at SS, hold +8.6 ps at SS and +2.2 ps at FF, estimates), no data pin exceeds 320 ps (291.1 ps at worst), every clock-tree pin is within 60 ps at every corner (56.4 ps at worst, at SS), and DRC and LVS pass. The slack is thin at SS and FF, so time the block from the latest hand-off's models.
 
 Pin tables
 ==========

@@ -196,3 +196,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 7,874
      - data slew on long nets, one clock crossing
+   * - 021
+     - make signoff from a clean checkout of 0500781, full sign-off and own checks
+     - +6.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 7,882
+     - SIGNOFF PASS

@@ -205,3 +205,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 7,882
      - SIGNOFF PASS
+   * - 022
+     - signoff run --release on run 021's build
+     - +6.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 7,882
+     - release 1.2

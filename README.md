@@ -6,7 +6,7 @@ It is one flat ASAP7 block at 1.0 GHz: about 47,000 cells and sixteen `fakeregfi
 
 ![layout by unit, with the pins by edge](runs/images/layout.png)
 
-The design is signed off. Run 021, one `make signoff` from a clean checkout of commit 0500781 (whose flow is that of 1934bdb), gives SIGNOFF PASS with 27 checks passed, and every one of the project's own checks passes. The `--release` run of the same build is run 022. The commits after 0500781 change only records and documents. The RTL, the bank count and the outline are frozen.
+The design is signed off. Run 021, one `make signoff` from a clean checkout of commit 0500781 (whose flow is that of 1934bdb), gives SIGNOFF PASS with 27 checks passed, and every one of the project's own checks passes. The `--release` run of the same build (run 022) gives SIGNOFF PASS with 28 checks passed and makes it release 1.2. The commits after 0500781 change only records and documents. The RTL, the bank count and the outline are frozen.
 
 ## Targets
 

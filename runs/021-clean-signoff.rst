@@ -9,7 +9,7 @@ Run 021: make signoff, SIGNOFF PASS
 - nets of 20 loads or 100 um or more repaired to a 40% slew margin at global routing, before and after timing repair (runs 018 and 020);
 - clock nets that cross the column on the root nets' non-default rule (run 020).
 
-The flow took 77 minutes to the hand-off folder, detailed routing ended with no violation, and the sign-off command took 12 minutes.
+The flow took 77 minutes to the hand-off folder, detailed routing ended with no violation, and the sign-off command took 12 minutes; the whole command, own checks included, took 106 minutes.
 
 Verdict::
 

@@ -4,8 +4,13 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# clk period
+# One layout signs off at 1000 ps for the block and at 952 ps for the
+# 1.05 GHz grade, so the flow and each sign-off configuration pass it.
+set clk_period $::env(CLK_PERIOD_PS)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 1876 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

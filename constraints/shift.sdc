@@ -4,6 +4,12 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# functional clk period
+# It bounds the reset and the crossings in this mode too. The flow and each
+# sign-off configuration pass it: 1000 ps for the block, 952 ps for the
+# 1.05 GHz grade.
+set clk_period $::env(CLK_PERIOD_PS)
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]

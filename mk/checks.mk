@@ -28,7 +28,7 @@ tag-check:
 
 # full sign-off
 # The project's own checks and their failing cases run after the sign-off
-# command. An own check that fails counts only if signoff/pending does not
+# command. An own check that fails counts only if tb/pending does not
 # list it.
 SIGNOFF_OUT := build/signoff/donkey_chk
 OWN_OUT := build/signoff/own
@@ -57,8 +57,8 @@ own-checks:
 	  echo "own: $$check started, log in $(OWN_OUT)/$$check.log"; \
 	  if $(MAKE) --no-print-directory $$check > $(OWN_OUT)/$$check.log 2>&1; then \
 	    echo "own: $$check PASS"; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "own: $$check FAIL, listed in signoff/pending"; \
+	  elif grep -q "^$$check " tb/pending; then \
+	    echo "own: $$check FAIL, listed in tb/pending"; \
 	  else \
 	    echo "own: $$check FAIL"; failed=1; \
 	  fi; \

@@ -21,10 +21,12 @@ model = ["model/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

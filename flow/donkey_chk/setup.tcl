@@ -21,7 +21,17 @@ set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 set tie_hi {TIEHIx1_ASAP7_75t_R H}
 set tie_lo {TIELOx1_ASAP7_75t_R L}
 set min_buffer {BUFx2_ASAP7_75t_R A Y}
-set clock_period_ps 1000
+
+# clk period
+# Synthesis maps for the block's 1000 ps, which fixed the netlist and the
+# outline at RTL freeze. The layout is built from the floorplan on for the
+# 1.05 GHz grade's 952 ps, so that one layout signs off at both. A check or
+# view session that judges one grade passes its own period.
+set synth_period_ps 1000
+set layout_period_ps 952
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  set ::env(CLK_PERIOD_PS) $layout_period_ps
+}
 
 # floorplan
 # The outline was fixed at RTL freeze. The floorplan derives it again from

@@ -54,7 +54,7 @@ foreach lib $synth_libs {
   lappend lib_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use_args \
-  -constr $constraint_file -D $clock_period_ps
+  -constr $constraint_file -D $synth_period_ps
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo

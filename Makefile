@@ -12,7 +12,7 @@ DESIGN_FILES ?= $(shell python3 scripts/rtl_files.py)
 export DESIGN_FILES
 
 LIBRARY := flow/donkey_chk/setup.tcl flow/lib/libs.tcl flow/lib/stage.tcl flow/lib/floorplan.tcl flow/lib/report.tcl flow/lib/layer_rc.tcl \
-  flow/lib/spares.tcl
+  flow/lib/spares.tcl flow/lib/eco_swap.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 PIN_FILES := flow/donkey_chk/pins_west.txt flow/donkey_chk/pins_east.txt flow/donkey_chk/pins_north.txt flow/donkey_chk/pins_south.txt
 NETLIST := $(BUILD)/synth/donkey_chk.v

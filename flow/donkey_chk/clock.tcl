@@ -5,6 +5,7 @@ source flow/lib/libs.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_swap.tcl
 source flow/lib/clock.tcl
 source scripts/scan.tcl
 set_thread_count $threads
@@ -126,6 +127,8 @@ report_stage_timing tree
 # repair setup, then hold at both corners, with delay cells for hold
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+swap_paths_to_fastest ss [expr {$setup_margin_ps + $vt_window_ps}] 3000 $vt_slvt_max_pct
+estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set_dont_use $hold_cells

@@ -5,6 +5,7 @@ source flow/lib/libs.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_swap.tcl
 set_thread_count $threads
 
 open_stage $build_dir/3_gpl.odb {ss ff}
@@ -19,6 +20,14 @@ estimate_parasitics -placement
 repair_design -verbose
 
 # repair setup at the slow corner, keeping the fast one in view
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+
+# swap the paths still near the margin to their fastest flavour
+# Repair stops where no move gains, with the SCB head loop short at 952 ps
+# and most of its cells RVT. The swaps keep every cell's outline, and
+# repair then takes what is left.
+swap_paths_to_fastest ss [expr {$setup_margin_ps + $vt_window_ps}] 3000 $vt_slvt_max_pct
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 
 report_stage_timing resized

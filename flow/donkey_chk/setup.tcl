@@ -112,6 +112,13 @@ set place_density 0.62
 set setup_margin_ps 20
 set hold_margin_ps 10
 
+# threshold voltage
+# Paths within this much of the setup margin take the fastest flavour of
+# every cell before repair adds buffers. The cap keeps the SLVT share well
+# under the specification's 32%, for the swap stage on the routed design.
+set vt_window_ps 40
+set vt_slvt_max_pct 20.0
+
 # power
 set supply_volts 0.7
 set macro_power_mw 2.0

@@ -144,3 +144,53 @@ proc repair_hold_by_swap {scene hold_margin_ps setup_margin_ps swap_cost_ps {rou
   }
   return $swaps
 }
+
+# Swap the cells of the worst setup paths in one scene to their fastest
+# flavour, from the worst path on, while the SLVT share stays under its cap.
+# Spares and macros keep theirs. Returns the number of swaps.
+proc swap_paths_to_fastest {scene margin_ps max_paths slvt_max_pct} {
+  set paths [find_timing_paths -path_delay max -scenes [sta::find_scene $scene] -slack_max $margin_ps \
+    -group_path_count $max_paths -endpoint_path_count 1 -sort_by_slack]
+  lassign [cell_figures] counted - slvt
+  set slvt_max [expr {int($slvt_max_pct * $counted / 100.0)}]
+
+  # read every path's drivers first, since a swap leaves the paths stale
+  set chosen {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set db_inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[$db_inst isFixed] || [[$db_inst getMaster] isBlock] || [dict exists $chosen $db_inst]} {
+        continue
+      }
+      dict set chosen $db_inst 1
+    }
+  }
+
+  set swaps 0
+  foreach db_inst [dict keys $chosen] {
+    set name [[$db_inst getMaster] getName]
+    set fastest ""
+    for {set faster [vt_flavour $name 1]} {$faster ne ""} {set faster [vt_flavour $faster 1]} {
+      set fastest $faster
+    }
+    if {$fastest eq ""} {
+      continue
+    }
+    if {[string match *_SL $fastest] && ![string match *_SL $name]} {
+      if {$slvt >= $slvt_max} {
+        puts "swap_paths_to_fastest: SLVT cap of $slvt_max_pct% reached"
+        break
+      }
+      incr slvt
+    }
+    replace_cell [get_cells [$db_inst getName]] $fastest
+    incr swaps
+  }
+  puts [format "swap_paths_to_fastest: %d paths under %.0f ps at %s, %d drivers on them, %d swapped, SLVT %.1f%%" \
+    [llength $paths] $margin_ps $scene [dict size $chosen] $swaps [expr {100.0 * $slvt / $counted}]]
+  return $swaps
+}

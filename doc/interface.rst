@@ -144,7 +144,7 @@ Ready and valid
 
 A ``*_ready`` output that is high in cycle c permits the sender to present up to two operations in cycle c+1, whatever ``ready`` shows in cycle c+1. An operation presented without that permission is a protocol error, and the block's behaviour is then not defined. A lane is presented when its ``valid`` bit is high. Lane 1 without lane 0 is a protocol error.
 
-The block never loses an operation that was presented with permission. It holds ``ready`` low while it is in reset and while it cannot take six more operations.
+The block never loses an operation that was presented with permission, except one that ``rst_n`` discards (section *Resets*). It holds ``ready`` low while the logic behind the port is in reset and while it cannot take six more operations.
 
 Leading core
 ------------
@@ -346,6 +346,13 @@ Status registers (marked S) are snapshots of ``clk``-domain state, renewed at le
 
 A limit below 6 acts as 6, and one above the capacity acts as the capacity. The limit registers read back what was written. Sequence numbers in ``LOG_INFO`` are the queue's own, in its mixed radix: for the LVQ ``{lap, row[6:0], bank[2:0]}``, for the BOQ and the SCB ``{lap, row[6:0], bank}`` in bits [8:0]. The release figure is the SCB sequence number, in the same form, of the oldest store that had not left the north edge when the fault reached the north band, so every store before it has left. It is 0 if none has left since ``rst_n``.
 
+The log takes the first fault found while no record waits, even while the readable log is full. Such a record waits and reaches the readable log after the next clear, although its fault was found before that clear. At most one record waits, and faults found while it waits are not logged. Software that has read a record A, cleared the log and then reads a record B tells whether B waited by two tests, each of which decides in one direction only:
+
+- Release figure (``LOG_INFO[31:23]``). Release stops at the first fault after ``rst_n`` and stays stopped until the next ``rst_n``, which starts the figure and the entry sequence numbers from 0 again. Every fault found between two ``rst_n`` therefore carries one release figure. If B's figure differs from A's, B's fault was found after an ``rst_n`` that followed A's fault.
+- ``STATUS[0]``. A fault found since the last ``rst_n`` holds ``fault`` high from before its record reaches the readable log, so ``STATUS[0]`` reads 1 in every read made at least 24 ``hclk`` cycles after ``LOG_CTRL[0]`` first reads 1 for B. If such a read gives 0, B's fault was found before the last ``rst_n``, and if software cleared the log after that ``rst_n``, B waited.
+
+After recovery, with the log read and cleared after recovery's ``rst_n``, a B that has A's release figure and reads ``STATUS[0]`` as 0 is a fault of A's run found after A, and it waited. If both are of one queue (kinds 1 to 3, 4 to 6, or 7 and 8), B's entry sequence number then comes after A's. When B has A's release figure and ``STATUS[0]`` reads 1, the fields cannot tell a waiting record from a new one, because a run after the ``rst_n`` can reach the same release figure and entry numbers again; a fault has then been found since the ``rst_n`` either way.
+
 Meeting on one address or resource
 ===================================
 
@@ -361,7 +368,9 @@ Meeting on one address or resource
      - Cannot happen. Consecutive entries lie in different banks, also across the wrap from the last bank to bank 0.
    * - Two faults in one cycle
      - One record, chosen as in *Faults*. Both kinds set their status bits.
-   * - A fault while a record waits or while the readable log is full
+   * - A fault while the readable log is full and no record waits
+     - ``fault`` rises and the kind's status bit is set. The fault's record waits behind the full readable log and reaches it after software clears it, although the fault was found before the clear. How software tells it from a fault found after the clear is given under *Registers*.
+   * - A fault while a record waits (from the capture of a record until about 10 ``clk`` cycles after it has been copied into the readable log)
      - ``fault`` rises and the kind's status bit is set. The fault is not logged.
    * - A limit write during traffic
      - Takes effect within 24 ``clk`` cycles. No operation already permitted is lost. A limit below the occupancy holds ``ready`` low until the queue drains below it.
@@ -405,4 +414,22 @@ Resets
      - both lengths
      - As both alone, in any overlap.
 
-No port accepts a transfer while the logic behind it is in reset: every ``*_ready`` is low while ``rst_n`` is low, the leading readies and ``trail_st_ready`` stay low until the block is configured after it, and the register block ignores the bus while ``hresetn`` is low. A transfer in the first cycle that its ready permits after ``rst_n``, and an AHB transfer in the first ``hclk`` cycle after ``hresetn``, are taken.
+No port accepts a transfer while the logic behind it is in reset. ``rst_n`` reaches that logic through a two-stage synchronizer, and the north band through one more station, so each port's logic enters reset a few cycles after ``rst_n`` falls and its ready follows its usual rule until then. Counting as cycle 0 the ``clk`` cycle in which ``rst_n`` falls, these outputs may still be high in the first cycles of ``rst_n`` and are low from the cycle given until ``rst_n`` has risen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - May be high in cycles
+     - Low from cycle
+   * - ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready``, ``trail_st_ready``
+     - 0 to 2 (3 cycles)
+     - 3
+   * - ``trail_ld_ready``
+     - 0 to 3 (4 cycles)
+     - 4
+   * - ``trail_lv_valid``, ``trail_br_valid``, ``l2_st_valid``
+     - 0 to 3 (4 cycles)
+     - 4
+
+A ready that is high in one of those cycles permits a transfer in the next cycle, as always. The block discards such a transfer: the reset clears the registers that take it, at the edge that captures it or within two cycles after, together with everything else in flight, and nothing of it comes out after the reset. These cycles come before the logic behind the port is in reset, so the rule of the first sentence holds: every ready is low from its cycle above until ``rst_n`` has risen, the leading readies and ``trail_st_ready`` stay low until the block is configured after it, and the register block ignores the bus while ``hresetn`` is low. The load values and branch outcomes of cycles 0 to 3 belong to operations presented before the reset, and a trailing core that is itself in reset may drop them; the branch push holds ``BOQ_CREDITS`` credits again after the reset. The stores of cycles 0 to 3 leave for the L2 as in any cycle and count in the credits that the L2 holds. The figures hold wherever in cycle 0 ``rst_n`` falls, for a fall that the synchronizer takes at the edge that ends cycle 0; a fall within that flip-flop's setup and hold window may be taken one edge later, which adds one cycle to every figure. A transfer in the first cycle that its ready permits after ``rst_n``, and an AHB transfer in the first ``hclk`` cycle after ``hresetn``, are taken.

@@ -307,11 +307,11 @@ A store mismatch or an SCB error stops release at the compare stage in the same 
 Error log
 ---------
 
-The error log holds the first fault after it was last cleared. The log unit in the north band is reset only by ``hresetn`` (synchronized into ``clk``), never by ``rst_n``. When it is armed and a fault is found, it captures the kind, the lane, the entry's sequence number, both copies and the sequence number of the oldest store that had not left the north edge. A north-band fault has both copies at hand. For a south fault, the compare stage sends the fault on the release bus in the same cycle as the older stores of that cycle, and sends the leading and the trailing copy on the next two cycles, when the frozen bus has nothing else to carry. This release figure is taken one cycle after the fault reaches the north band, once the older stores of its cycle have left.
+The log unit captures the first fault found while it is armed and holds the record until the register block has copied it into the readable log, which the register block does only while the readable log is empty. The unit is armed again once the acknowledgement has crossed back and fallen, about 10 ``clk`` cycles after the copy, whether or not software has read the record, so one record can wait in the unit behind a full readable log. That record reaches the readable log after software clears it, although its fault was found before the clear, and faults found while it waits are not logged. The interface (section *Registers*) gives the rule by which software tells such a record from one found after the clear: by the release figure, which stays the same for every fault found between two ``rst_n``, and by ``STATUS[0]``. The log unit in the north band is reset only by ``hresetn`` (synchronized into ``clk``), never by ``rst_n``. When it is armed and a fault is found, it captures the kind, the lane, the entry's sequence number, both copies and the sequence number of the oldest store that had not left the north edge. A north-band fault has both copies at hand. For a south fault, the compare stage sends the fault on the release bus in the same cycle as the older stores of that cycle, and sends the leading and the trailing copy on the next two cycles, when the frozen bus has nothing else to carry. This release figure is taken one cycle after the fault reaches the north band, once the older stores of its cycle have left.
 
 ``fault`` rises exactly 3 cycles after the first fault reaches the north band, whether it is logged or not. A south fault's record is complete 2 cycles after it arrives, when copy B has come, and a north fault's at once. The recovery controller acts on ``fault``, so it cannot reset the pair before the record is held in registers that ``rst_n`` does not clear. Because ``fault`` follows the event and not the log, an ``hresetn`` that clears the log unit during a fault cannot hide the fault. The log unit takes the north band's ``rst_n`` as an input: while it is low, a record still waiting for its copies is dropped and the unit is armed again, but a complete record is kept. A copy that does not arrive in its cycle also drops the record. A fault that an ``rst_n`` overtakes before ``fault`` rises is therefore not logged, which is acceptable because the pair is then being reset anyway. ``fault`` stays high until ``rst_n``.
 
-A fault counts as found in the cycle in which its stage registers it: the compare stage for kinds 1 to 3, the read port's output stage for kinds 4 to 6, and the BOQ push's output stage for kinds 7 and 8. When faults reach the log unit in the same cycle, a south fault is logged before a north one and an LVQ fault before a BOQ one.
+A fault counts as found in the cycle in which its stage registers it: the compare stage for kinds 1 to 3, the read port's output stage for kinds 4 to 6, and the BOQ push's output stage for kinds 7 and 8. When faults reach the log unit in the same cycle, a north fault is taken before a south one, because its copies are at hand while a south fault's copies follow on the release bus, and an LVQ fault before a BOQ one. A store fault found in cycle d reaches the log unit in cycle d+1, so a north fault found in cycle d or d+1 is logged before it, and a north fault found in d+2 or later after it. The interface leaves the order of these two cases free.
 
 The record crosses to ``hclk`` as held data qualified by a synchronized request. The register block copies it into the readable log only while the readable log is empty, and then returns an acknowledgement. The log unit drops its request on the acknowledgement and is armed again once the acknowledgement has fallen. While a record waits, further faults still raise ``fault`` and set their kind's status bit, but they are not logged. Software clears the readable log by a register write, and ``hresetn`` clears it.
 
@@ -372,7 +372,7 @@ Both domains use their resets synchronously, because the kit's scan flip-flops h
      - 4 ``hclk`` cycles
      - Used directly by the register block, which takes the first transfer after it (AHB-Lite releases it on an ``hclk`` edge). Returns every register to its reset value and clears the readable log. It is registered on ``hclk`` and then synchronized into ``clk``, and that copy clears the log unit in the north band within 7 ``clk`` cycles, which the minimum length of 7.5 ns covers. The ``clk`` domain keeps running, and within 24 ``clk`` cycles of the reset's end it receives the reset values of the configuration.
 
-While ``rst_n`` is low, no leading or trailing port accepts an operation (every ready is low) and ``l2_credit`` is counted into the held count. While ``hresetn`` is low, the register block ignores the bus, and ``hreadyout`` is high. The minimum lengths cover the synchronizers, the reset station and the credit message.
+No leading or trailing port accepts an operation while the logic behind it is in reset. That logic enters reset after the two synchronizer stages, and the north band one station later, so with the cycle in which ``rst_n`` falls counted as cycle 0, the leading readies and ``trail_st_ready`` may still be high in cycles 0 to 2 and ``trail_ld_ready`` in cycles 0 to 3 (``trail_lv_valid``, ``trail_br_valid`` and ``l2_st_valid`` too). An operation that these readies permit is taken into registers that the reset then clears, so it is discarded (interface, section *Resets*, measured by ``make ready-reset``). While ``rst_n`` is low, ``l2_credit`` is counted into the held count. While ``hresetn`` is low, the register block ignores the bus, and ``hreadyout`` is high. The minimum lengths cover the synchronizers, the reset station and the credit message.
 
 Test
 ----

@@ -2,7 +2,7 @@
 donkey-chk design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, R15 to R25 from a review of the plan as changed for them, R26 and R27 are cases 5 and 6 of the second review of the plan, and R28 to R32 come from a review of the plan for spare cells and late changes. The names of tests are bench runs (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, R15 to R25 from a review of the plan as changed for them, R26 and R27 are cases 5 and 6 of the second review of the plan, R28 to R32 come from a review of the plan for spare cells and late changes, and R33 to R35 from a reading of the documents against the frozen RTL and the bench, where the RTL and the bench were right and the documents were corrected. The names of tests are bench runs (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -173,5 +173,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The starting utilization stays the synthesized figure of the frozen outline. Spares count in the final utilization and the cell figures only.
      - ``cell-targets`` and the placement check in the release run
+   * - R33
+     - A fault B waited behind a full log that the documents said was not logged. Fault A is logged and copied into the readable log, and the log unit is armed again about 10 cycles after the copy while the readable log still holds A. Fault B, found before recovery's ``rst_n``, is captured and waits. Software reads A after the reset and clears the log, and B appears, although it was found before the clear. The interface said that a fault while the readable log is full is not logged, and the specification that the log holds the first fault after it was last cleared, while the specification's handshake paragraph, the log unit and the bench keep B waiting.
+     - minor
+     - No RTL change. The interface's table of meetings and the specification's first error-log sentence say that one record waits behind a full readable log and reaches it after the clear, and that faults found while it waits are not logged. The interface gives software's rule: every fault found between two ``rst_n`` carries one release figure, so a figure other than A's means a fault of a later run, and ``STATUS[0]`` read as 0 at least 24 ``hclk`` cycles after the record appeared means a fault found before the last ``rst_n``. With A's figure and ``STATUS[0]`` set, the fields cannot tell a waiting record from a new one.
+     - ``regs`` (record behind a full log: ten rounds of a load fault after ``rst_n`` while the readable log still holds the last record, with the clear 0 to 9 ``hclk`` cycles after ``fault`` rises, and the waiting record read after the clear). No case finds B in A's run, checks that a fault behind a waiting record is not logged, or applies the software rule.
+   * - R34
+     - A store mismatch found in cycle d reaches the log unit in d+1, in the same cycle as an LVQ address mismatch found in d+1. The specification said that a south fault is logged before a north one that reaches the log in the same cycle (the fix of R22), but the log unit takes the north fault, whose copies are at hand: it takes a south fault only when no north event is there. The interface leaves this order free.
+     - minor
+     - No RTL change. The specification now takes a north fault before a south one that reaches the log unit in the same cycle: a north fault found in cycle d or d+1 is logged before a store fault found in d, and one found in d+2 or later after it. The interface is unchanged.
+     - ``faults``, ``store_faults``: the bench checks each record against every record that the model allows, and the model (``logged_before`` in ``model/donkey_chk_ref.sv``) lets either fault come first when a north fault is found in the store fault's cycle or the next. No case of either test makes a store fault and a north fault meet in those cycles, so the order itself is not exercised.
+   * - R35
+     - ``rst_n`` falls just after an edge. The reset synchronizer's two stages and the readies' synchronous reset keep the leading readies and ``trail_st_ready`` high in the cycle of the fall and the next two, and ``trail_ld_ready``, one station further north, in one cycle more, so a core may present a transfer that registers then clear. The interface said that every ready is low while ``rst_n`` is low. The bench checks the readies only from 6 cycles after the fall, so it did not tell.
+     - minor
+     - No RTL change. The interface (section *Resets*) and the specification give, with the fall's cycle as cycle 0, the cycles in which each output may still be high: 0 to 2 for ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready`` and ``trail_st_ready``, and 0 to 3 for ``trail_ld_ready``, ``trail_lv_valid``, ``trail_br_valid`` and ``l2_st_valid``. A transfer that those readies permit is discarded by the reset. These cycles come before the logic behind each port is in reset, so no port accepts a transfer while that logic is in reset. A fall inside the first synchronizer stage's setup and hold window may add one cycle.
+     - ``make ready-reset`` (``tests/ready_reset``: full traffic on every port and ``rst_n`` falling at 13 phases from 1 to 999 ps after an edge; each output must be low from its stated cycle and still high in the cycle before, and after the reset the counts must read zero and the first values, outcomes and stores must be the new program's); ``make ready-reset-fails`` (a stated count one cycle too small, one a cycle too large, and an RTL copy whose ``lead_st_ready`` is not reset)
 
 Checked and found to hold, on the plan's own figures: two reads or two writes in one cycle never meet in one macro port; every strip crossing fits in one cycle at SS at about 100 ps per 100 um on repeated M5; the LVQ read cycle is about 700 ps; port budgets keep about 190 ps of margin with registers at the pins; about 1,180 bus bits cross mid-strip against about 2,190 M5 and M7 tracks after straps; macro hold needs 2 to 5 buffers on each input at FF on the near macros only.

@@ -346,7 +346,7 @@ Status registers (marked S) are snapshots of ``clk``-domain state, renewed at le
 
 A limit below 6 acts as 6, and one above the capacity acts as the capacity. The limit registers read back what was written. Sequence numbers in ``LOG_INFO`` are the queue's own, in its mixed radix: for the LVQ ``{lap, row[6:0], bank[2:0]}``, for the BOQ and the SCB ``{lap, row[6:0], bank}`` in bits [8:0]. The release figure is the SCB sequence number, in the same form, of the oldest store that had not left the north edge when the fault reached the north band, so every store before it has left. It is 0 if none has left since ``rst_n``.
 
-The log takes the first fault found while no record waits, even while the readable log is full. Such a record waits and reaches the readable log after the next clear, although its fault was found before that clear. At most one record waits, and faults found while it waits are not logged. Software that has read a record A, cleared the log and then reads a record B tells whether B waited by two tests, each of which decides in one direction only:
+The log takes the first fault found while no record waits (see *Meeting on one address or resource*), even while the readable log is full. Such a record waits and reaches the readable log after the next clear, although its fault was found before that clear. At most one record waits, and faults found while it waits are not logged. Software that has read a record A, cleared the log and then reads a record B tells whether B waited by two tests, each of which decides in one direction only:
 
 - Release figure (``LOG_INFO[31:23]``). Release stops at the first fault after ``rst_n`` and stays stopped until the next ``rst_n``, which starts the figure and the entry sequence numbers from 0 again. Every fault found between two ``rst_n`` therefore carries one release figure. If B's figure differs from A's, B's fault was found after an ``rst_n`` that followed A's fault.
 - ``STATUS[0]``. A fault found since the last ``rst_n`` holds ``fault`` high from before its record reaches the readable log, so ``STATUS[0]`` reads 1 in every read made at least 24 ``hclk`` cycles after ``LOG_CTRL[0]`` first reads 1 for B. If such a read gives 0, B's fault was found before the last ``rst_n``, and if software cleared the log after that ``rst_n``, B waited.

@@ -121,7 +121,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R22
      - The log's choice between faults of different entries or bands in nearby cycles was not stated.
      - minor
-     - Each kind's finding stage is stated, an LVQ fault is logged before a BOQ one, and a south fault before a north one that reaches the log in the same cycle.
+     - Each kind's finding stage is stated, and an LVQ fault is logged before a BOQ one. The order of a south and a north fault that reach the log in the same cycle was stated wrongly here and is corrected by R34.
      - ``faults``, ``store_faults``
    * - R23
      - The bus plan's widths did not match the wires that each side carries, and the east channel's track budget was not given.

@@ -5,7 +5,8 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-early tag-check banks-check signoff-early
 
-# Run the landing checks: function with coverage, the flow through global placement, early sign-off, floorplan targets
+# Run the landing checks: function with coverage, the flow through global placement, early sign-off, floorplan targets,
+# the tag check and the readies after rst_n falls
 ci:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: sign-off function checks and the flow run side by side"
@@ -16,6 +17,7 @@ ci:
 	  echo "ci: function exit $$function_status, flow exit $$place_status"; \
 	  test $$function_status -eq 0 -a $$place_status -eq 0
 	@$(MAKE) --no-print-directory tag-check
+	@$(MAKE) --no-print-directory ready-reset ready-reset-fails
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function

@@ -1,5 +1,4 @@
-# The readies and output valids after rst_n falls, at phases of the fall across the clk cycle
-# (interface, section Resets; review case R35)
+# Readies after rst_n falls
 
 READY_RESET_DIR := build/ready_reset
 READY_RESET_CPUS := 13-14

@@ -1,14 +1,4 @@
-// Directed test: every ready and valid output after rst_n falls, at phases across the clk cycle
-//
-// Cycle 0 is the clk cycle in which rst_n falls, so its closing edge is the first to sample rst_n low.
-// The stated count N of an output (interface, section Resets) says that it may be high in cycles 0 to
-// N-1 and is low from cycle N while rst_n stays low. Each run keeps full traffic on every port, so every
-// output is high before the fall, and then checks, for each output and each phase of the fall:
-//   - it is low in every cycle from N until rst_n rises (the bound holds),
-//   - it is still high in cycle N-1 (the bound is the worst case, not one cycle too loose),
-// and, after the reset, that nothing presented before or during the reset comes out again: the counts
-// read zero and the first values, outcomes and stores are the new program's, from its first entry.
-// +stated_NAME=N replaces the stated count of output NAME, for the failing runs.
+// Readies after rst_n falls
 
 `timescale 1ns/1ps
 
@@ -509,6 +499,7 @@ module ready_reset_tb;
 
   initial begin : sequencer
     string table_line;
+    // take a wrong stated count for the failing runs
     foreach (names[i]) void'($value$plusargs({"stated_", names[i], "=%d"}, stated[i]));
     $display("ready_reset: stated counts:%s", $sformatf(" lead_ld_ready %0d, lead_br_ready %0d, lead_st_ready %0d, trail_st_ready %0d, trail_ld_ready %0d, trail_lv_valid %0d, trail_br_valid %0d, l2_st_valid %0d",
              stated[0], stated[1], stated[2], stated[3], stated[4], stated[5], stated[6], stated[7]));

@@ -1,6 +1,5 @@
 #!/bin/bash
-# Run the ready_reset bench, show its lines as they come, and give its verdict as exit status
-# Usage: run.sh LOG BINARY [PLUSARGS...]
+# ready_reset bench run
 
 set -uo pipefail
 

@@ -26,11 +26,20 @@ ci-early: $(BUILD)/3_gpl.odb
 tag-check:
 	tests/tag_check/run.sh
 
+# speed grades
+# One layout signs off at both. A grade is named after its configuration
+# signoff/GRADE.toml, and its clk period (ps) here must equal the one that
+# the configuration's modes pass.
+SIGNOFF_GRADES := donkey_chk donkey_chk_1050
+CLK_PERIOD_donkey_chk := 1000
+CLK_PERIOD_donkey_chk_1050 := 952
+GRADE_PERIODS = $(foreach grade,$(SIGNOFF_GRADES),$(grade):$(CLK_PERIOD_$(grade)))
+
 # full sign-off
-# The project's own checks and their failing cases run after the sign-off
-# command. An own check that fails counts only if tb/pending does not
-# list it.
-SIGNOFF_OUT := build/signoff/donkey_chk
+# Both configurations run on the one build, then the project's own checks
+# and their failing cases. An own check that fails counts only if
+# tb/pending does not list it.
+SIGNOFF_DIR := build/signoff
 OWN_OUT := build/signoff/own
 OWN_CHECKS := scan-sim reset-x bus-plan-check cell-targets clock-slew check-views spare-check
 OWN_FAILS := $(OWN_CHECKS:%=%-fails) latency-fails
@@ -43,13 +52,21 @@ signoff:
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  echo "signoff: sign-off command and own checks exit $$status"; exit $$status
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_ARGS reaches both configurations, for example --record to renew
+# runs/signoff.csv after a change that moves the figures, or --release.
 SIGNOFF_ARGS ?=
 
+# Run the grades one after the other, each to the end, and fail if either failed.
 signoff-command:
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	  status=$$?; tail -80 $(SIGNOFF_OUT).log; exit $$status
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: signoff/$$grade.toml started, log in $(SIGNOFF_DIR)/$$grade.log"; \
+	  taskset -c $(CPUS) signoff run signoff/$$grade.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$$grade \
+	    > $(SIGNOFF_DIR)/$$grade.log 2>&1; \
+	  status=$$?; tail -80 $(SIGNOFF_DIR)/$$grade.log; \
+	  echo "signoff: signoff/$$grade.toml exit $$status"; \
+	  test $$status -eq 0 || failed=1; \
+	done; exit $$failed
 
 own-checks:
 	@mkdir -p $(OWN_OUT)

@@ -32,23 +32,36 @@ cell-targets-fails:
 	  env CELL_TARGETS_DB=$(CELL_TARGETS_DB) CELL_TARGETS=tests/cases/layout_checks/cell_targets_tight.txt \
 	  $(LAYOUT_OPENROAD) scripts/cell_targets.tcl
 
-# Run one session for each corner and mode, and fail at the end if any failed.
+# Run one session for each grade, corner and mode, and fail at the end if
+# any failed. The first session extracts and the later ones read its SPEF,
+# because the platform has one set of extraction rules and the wires are
+# the same in every session.
 clock-slew:
-	@mkdir -p $(LAYOUT_OUT)/clock_slew
-	@failed=0; for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
-	  log=$(LAYOUT_OUT)/clock_slew/$${corner}_$$mode.log; \
-	  echo "clock_slew: $$corner $$mode, log in $$log"; \
-	  SLEW_DB=$(SLEW_DB) SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_PARASITICS=$(SLEW_PARASITICS) \
-	    SLEW_OUT=$(LAYOUT_OUT)/clock_slew $(LAYOUT_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	@failed=0; parasitics=$(SLEW_PARASITICS); \
+	for pair in $(GRADE_PERIODS); do grade=$${pair%:*}; period=$${pair#*:}; \
+	for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
+	  out=$(LAYOUT_OUT)/clock_slew/$$grade; log=$$out/$${corner}_$$mode.log; spef=$$out/$${corner}_$$mode/donkey_chk.spef; \
+	  mkdir -p $$out; rm -f $$spef; \
+	  echo "clock_slew: $$grade $$corner $$mode at $$period ps, log in $$log"; \
+	  start=$$(date +%s); \
+	  SLEW_DB=$(SLEW_DB) SLEW_GRADE=$$grade CLK_PERIOD_PS=$$period SLEW_CORNER=$$corner SLEW_MODE=$$mode \
+	    SLEW_PARASITICS=$$parasitics SLEW_OUT=$$out $(LAYOUT_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
 	  grep -E "^(clock_slew:|Error)" $$log | grep -v "  over "; \
-	done; done; \
+	  echo "clock_slew: $$grade $$corner $$mode finished in $$(( $$(date +%s) - start )) s"; \
+	  if [ "$$parasitics" = extract ] && [ -s $$spef ]; then parasitics=$$spef; fi; \
+	done; done; done; \
 	test $$failed -eq 0
 
+# The limit lowered to 20 ps must fail, and so must a session without its
+# clk period.
 clock-slew-fails:
 	python3 scripts/expect_failure.py --says "pins over the 20.0 ps limit" -- \
-	  env SLEW_DB=$(SLEW_DB) SLEW_CORNER=tt SLEW_MODE=func SLEW_PARASITICS=$(SLEW_PARASITICS) \
-	  SLEW_SDC=tests/cases/layout_checks/func_slew_20ps.sdc SLEW_OUT=$(LAYOUT_OUT)/clock_slew_fails \
-	  $(LAYOUT_OPENROAD) scripts/clock_slew.tcl
+	  env SLEW_DB=$(SLEW_DB) SLEW_GRADE=donkey_chk CLK_PERIOD_PS=$(CLK_PERIOD_donkey_chk) SLEW_CORNER=tt SLEW_MODE=func \
+	  SLEW_PARASITICS=$(SLEW_PARASITICS) SLEW_SDC=tests/cases/layout_checks/func_slew_20ps.sdc \
+	  SLEW_OUT=$(LAYOUT_OUT)/clock_slew_fails $(LAYOUT_OPENROAD) scripts/clock_slew.tcl
+	python3 scripts/expect_failure.py --says "clock_slew: CLK_PERIOD_PS is not set" -- \
+	  env -u CLK_PERIOD_PS SLEW_DB=$(SLEW_DB) SLEW_GRADE=donkey_chk SLEW_CORNER=tt SLEW_MODE=func \
+	  SLEW_PARASITICS=$(SLEW_PARASITICS) SLEW_OUT=$(LAYOUT_OUT)/clock_slew_fails $(LAYOUT_OPENROAD) scripts/clock_slew.tcl
 
 # Check every spare against its plan, and fail on a copy with one spare
 # resized and on one with a spare output connected.

@@ -1,4 +1,15 @@
-# Clock-path slew at one corner and mode
+# Clock-path slew at one corner, mode and speed grade
+
+# The check judges the grade whose SDC it reads, so the session must name
+# the grade and its clk period. setup.tcl would otherwise fill in the
+# flow's 952 ps.
+foreach name {SLEW_GRADE CLK_PERIOD_PS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "clock_slew: $name is not set"
+  }
+}
+set grade $::env(SLEW_GRADE)
+set clk_period_ps $::env(CLK_PERIOD_PS)
 
 source flow/donkey_chk/setup.tcl
 source flow/lib/libs.tcl
@@ -12,9 +23,10 @@ set sdc_file [expr {[info exists ::env(SLEW_SDC)] ? $::env(SLEW_SDC) : "constrai
 set out_dir [expr {[info exists ::env(SLEW_OUT)] ? $::env(SLEW_OUT) : "build/layout_checks/clock_slew"}]/${corner}_$mode
 file mkdir $out_dir
 set build_dir $out_dir
-set tag "clock_slew: $corner $mode"
+set tag "clock_slew: $grade $corner $mode"
 
 # read the layout at one corner
+puts "$tag: clk period $clk_period_ps ps"
 puts "$tag: reading $database"
 if {![file exists $database]} {
   error "$tag: $database does not exist"
@@ -152,7 +164,7 @@ foreach clock [get_clocks *] {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set name [$inst getName]/[[$output getMTerm] getName]
-              dict set pin_kind $name $kind
+          dict set pin_kind $name $kind
           dict set pin_clock $name $clock_name
           lappend nets [$output getNet]
         }
@@ -231,8 +243,8 @@ dict for {clock_name limit} $limits {
   lassign [dict get $worst $clock_name] name slew kind
   set count [expr {[dict exists $over $clock_name] ? [dict get $over $clock_name] : 0}]
   set total [llength [lsearch -all [dict values $pin_clock] $clock_name]]
-  set line [format "%s %s %s: worst %.1f ps at %s (%s), %d of %d pins over the %.1f ps limit" \
-    $corner $mode $clock_name $slew $name $kind $count $total $limit]
+  set line [format "%s %s %s %s: worst %.1f ps at %s (%s), %d of %d pins over the %.1f ps limit" \
+    $grade $corner $mode $clock_name $slew $name $kind $count $total $limit]
   if {$count} {
     puts "clock_slew: FAIL $line"
     set failed 1

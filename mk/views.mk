@@ -18,8 +18,9 @@ VIEWS_LEF = $(VIEWS_DIR)/donkey_chk.lef
 VIEWS_NETLISTS = $(VIEWS_DIR)/donkey_chk.v $(VIEWS_DIR)/donkey_chk_pg.v
 VIEWS_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/donkey_chk_%.spef)
 VIEWS_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/donkey_chk_%.lib)
-VIEWS_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/donkey_chk_%.sdc)
+VIEWS_SDC = $(foreach grade,$(SIGNOFF_GRADES),$(VIEW_MODES:%=$(VIEWS_DIR)/$(grade)_%.sdc))
 VIEWS_FILES = $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+VIEWS_PORTS = $(foreach grade,$(SIGNOFF_GRADES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/reports/$(grade)/ports_%.txt))
 INTEGRATION_DOCS := doc/integration.rst doc/integration_pins.rst doc/integration_ports.rst doc/integration_spares.rst
 HANDOFF_FILES = $(HANDOFF_GDS) $(VIEWS_FILES) $(PIN_FILES) doc/bus_plan.rst $(INTEGRATION_DOCS)
 CHECK_VIEWS = taskset -c $(VIEWS_CPUS) python3 scripts/check_views.py
@@ -27,11 +28,11 @@ VIEWS_CASES := tests/cases/views
 
 .PHONY: views handoff check-views check-views-fails pin-table port-table
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) $(VIEWS_PORTS)
 	@for file in $^; do \
 	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
 	done
-	@echo "views: $(words $^) files in $(VIEWS_DIR)"
+	@echo "views: $(words $(VIEWS_FILES)) files and $(words $(VIEWS_PORTS)) port reports in $(VIEWS_DIR)"
 	@cat $(VIEWS_DIR)/logs/*.time
 
 handoff: views $(HANDOFF_DIR)/MANIFEST
@@ -81,11 +82,14 @@ check-views-fails:
 	  $(CHECK_VIEWS) $(VIEWS_GOOD_ARGS) --liberty ff=$(VIEWS_CASES)/slow_ff.lib
 	@echo "check_views: every bad case failed"
 
-# port timing table of the integration notes, from the views of run PORT_RUN
-# The reports are not prerequisites, so that the table never starts a flow stage.
+# port timing tables of the integration notes, one a grade, from the views of run PORT_RUN
+# The reports are not prerequisites, so that the tables never start a flow stage.
 port-table:
-	python3 scripts/port_table.py --ss $(VIEWS_DIR)/reports/ports_ss.txt --ff $(VIEWS_DIR)/reports/ports_ff.txt \
-	  --run $(PORT_RUN) --out doc/integration_ports.rst
+	python3 scripts/port_table.py --run $(PORT_RUN) --out doc/integration_ports.rst \
+	  --grade "1.0 GHz" $(CLK_PERIOD_donkey_chk) $(VIEWS_DIR)/reports/donkey_chk/ports_ss.txt \
+	  $(VIEWS_DIR)/reports/donkey_chk/ports_ff.txt \
+	  --grade "1.05 GHz grade" $(CLK_PERIOD_donkey_chk_1050) $(VIEWS_DIR)/reports/donkey_chk_1050/ports_ss.txt \
+	  $(VIEWS_DIR)/reports/donkey_chk_1050/ports_ff.txt
 
 # pin tables of the integration notes
 pin-table: $(VIEWS_LEF)
@@ -110,12 +114,18 @@ echo "views: $(1) finished in $$seconds s"
 endef
 
 # stamps: each holds a hash of its session's inputs and changes only with them
-# The parasitics source is a setting, not a file, so it is kept in a file
-# that is rewritten only when the setting changes.
+# The parasitics source and the grades' clk periods are settings, not
+# files, so each is kept in a file that is rewritten only when the setting
+# changes.
 $(VIEWS_STAMPS)/parasitics.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(VIEWS_PARASITICS) > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "views: parasitics from $(VIEWS_PARASITICS)"; fi
+
+$(SIGNOFF_GRADES:%=$(VIEWS_STAMPS)/period_%.txt): $(VIEWS_STAMPS)/period_%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CLK_PERIOD_$*) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "views: $* at $(CLK_PERIOD_$*) ps"; fi
 
 $(VIEWS_STAMPS)/lef.sha: $(VIEWS_DB) FORCE
 	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_SCRIPT) $(LIBRARY)
@@ -127,11 +137,24 @@ $(VIEWS_STAMPS)/spef.sha: $(VIEWS_DB) $(VIEWS_STAMPS)/parasitics.txt FORCE
 	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_STAMPS)/parasitics.txt $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(VIEWS_SCRIPT) $(LIBRARY)
 
-$(VIEW_CORNERS:%=$(VIEWS_STAMPS)/liberty_%.sha): $(VIEWS_STAMPS)/liberty_%.sha: $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_%.spef FORCE
-	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_$*.spef $(VIEWS_SCRIPT) $(LIBRARY) $(CONSTRAINTS)
+$(VIEW_CORNERS:%=$(VIEWS_STAMPS)/liberty_%.sha): $(VIEWS_STAMPS)/liberty_%.sha: $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_%.spef \
+    $(VIEWS_STAMPS)/period_donkey_chk.txt FORCE
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_$*.spef $(VIEWS_STAMPS)/period_donkey_chk.txt $(VIEWS_SCRIPT) \
+	  $(LIBRARY) $(CONSTRAINTS)
 
-$(VIEW_MODES:%=$(VIEWS_STAMPS)/sdc_%.sha): $(VIEWS_STAMPS)/sdc_%.sha: $(VIEWS_DB) $(VIEWS_SPEF) FORCE
-	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SCRIPT) $(LIBRARY) $(CONSTRAINTS)
+$(VIEW_CORNERS:%=$(VIEWS_STAMPS)/ports_1050_%.sha): $(VIEWS_STAMPS)/ports_1050_%.sha: $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_%.spef \
+    $(VIEWS_STAMPS)/period_donkey_chk_1050.txt FORCE
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_DIR)/donkey_chk_$*.spef $(VIEWS_STAMPS)/period_donkey_chk_1050.txt $(VIEWS_SCRIPT) \
+	  $(LIBRARY) $(CONSTRAINTS)
+
+$(VIEW_MODES:%=$(VIEWS_STAMPS)/sdc_%.sha): $(VIEWS_STAMPS)/sdc_%.sha: $(VIEWS_DB) $(VIEWS_SPEF) \
+    $(VIEWS_STAMPS)/period_donkey_chk.txt FORCE
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_STAMPS)/period_donkey_chk.txt $(VIEWS_SCRIPT) $(LIBRARY) $(CONSTRAINTS)
+
+$(VIEW_MODES:%=$(VIEWS_STAMPS)/sdc_1050_%.sha): $(VIEWS_STAMPS)/sdc_1050_%.sha: $(VIEWS_DB) $(VIEWS_SPEF) \
+    $(VIEWS_STAMPS)/period_donkey_chk_1050.txt FORCE
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_STAMPS)/period_donkey_chk_1050.txt $(VIEWS_SCRIPT) $(LIBRARY) \
+	  $(CONSTRAINTS)
 
 # sessions
 $(VIEWS_LEF): $(VIEWS_STAMPS)/lef.sha
@@ -143,11 +166,26 @@ $(VIEWS_NETLISTS) &: $(VIEWS_STAMPS)/netlist.sha
 $(VIEWS_SPEF) &: $(VIEWS_STAMPS)/spef.sha
 	$(call views_session,spef,VIEW=spef)
 
-$(VIEWS_LIBERTY): $(VIEWS_DIR)/donkey_chk_%.lib: $(VIEWS_STAMPS)/liberty_%.sha
-	$(call views_session,liberty_$*,VIEW=liberty CORNER=$*)
+# timing models with the block's port reports
+# The model holds no clk period, so one model per corner is written, at the
+# block's 1000 ps, and serves both grades. Written at 952 ps on run 026's
+# database, it differed only in the clk insertion at the falling edge, by
+# under 0.0001 ps, which is rounding of the arrival at half the period.
+$(VIEWS_DIR)/donkey_chk_%.lib $(VIEWS_DIR)/reports/donkey_chk/ports_%.txt: $(VIEWS_STAMPS)/liberty_%.sha
+	$(call views_session,liberty_$*,VIEW=liberty CORNER=$* VIEWS_GRADE=donkey_chk CLK_PERIOD_PS=$(CLK_PERIOD_donkey_chk))
 
-$(VIEWS_SDC): $(VIEWS_DIR)/donkey_chk_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
-	$(call views_session,sdc_$*,VIEW=sdc MODE=$*)
+# port reports of the 1.05 GHz grade
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/reports/donkey_chk_1050/ports_%.txt): $(VIEWS_DIR)/reports/donkey_chk_1050/ports_%.txt: \
+    $(VIEWS_STAMPS)/ports_1050_%.sha
+	$(call views_session,ports_1050_$*,VIEW=ports CORNER=$* VIEWS_GRADE=donkey_chk_1050 \
+	  CLK_PERIOD_PS=$(CLK_PERIOD_donkey_chk_1050))
+
+$(VIEW_MODES:%=$(VIEWS_DIR)/donkey_chk_%.sdc): $(VIEWS_DIR)/donkey_chk_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
+	$(call views_session,sdc_$*,VIEW=sdc MODE=$* VIEWS_GRADE=donkey_chk CLK_PERIOD_PS=$(CLK_PERIOD_donkey_chk))
+
+$(VIEW_MODES:%=$(VIEWS_DIR)/donkey_chk_1050_%.sdc): $(VIEWS_DIR)/donkey_chk_1050_%.sdc: $(VIEWS_STAMPS)/sdc_1050_%.sha
+	$(call views_session,sdc_1050_$*,VIEW=sdc MODE=$* VIEWS_GRADE=donkey_chk_1050 \
+	  CLK_PERIOD_PS=$(CLK_PERIOD_donkey_chk_1050))
 
 # hand-off folder
 # The manifest is written last, so a folder without one was never completed.
@@ -164,6 +202,6 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(VIEWS_CHECK)
 	  echo "# donkey_chk hand-off: file, bytes, SHA-256"; \
 	  for name in donkey_chk.gds $(notdir $(filter-out $(HANDOFF_GDS),$^)); do \
 	    if [ ! -s $$name ]; then echo "handoff: $$name is missing or empty" >&2; exit 1; fi; \
-	    printf "%-24s %11s  %s\n" $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d" " -f1); \
+	    printf "%-28s %11s  %s\n" $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d" " -f1); \
 	  done; } > MANIFEST.tmp
 	@mv $(HANDOFF_DIR)/MANIFEST.tmp $@

@@ -1,10 +1,24 @@
 # donkey_chk hand-off views
 
+# A view that reads the constraints judges one speed grade, so its session
+# must name the grade and the clk period. setup.tcl would otherwise fill in
+# the flow's 952 ps. The grade is the name of its sign-off configuration.
+set view $::env(VIEW)
+set timed [expr {$view in {liberty ports sdc}}]
+if {$timed} {
+  foreach name {VIEWS_GRADE CLK_PERIOD_PS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "views: the $view view needs $name"
+    }
+  }
+  set grade $::env(VIEWS_GRADE)
+  set clk_period_ps $::env(CLK_PERIOD_PS)
+}
+
 source flow/donkey_chk/setup.tcl
 source flow/lib/libs.tcl
 source flow/lib/stage.tcl
 
-set view $::env(VIEW)
 set views_db $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
 if {[info exists ::env(VIEWS_THREADS)] && $::env(VIEWS_THREADS) ne ""} {
@@ -16,15 +30,18 @@ file mkdir $views_dir
 # read_mode_sdc keeps its log under the build folder, so each session gets
 # its own to let sessions run side by side.
 set session $view
-if {$view eq "liberty"} {
+if {$view in {liberty ports}} {
   set corner $::env(CORNER)
-  append session _$corner
+  append session _${grade}_$corner
 }
 if {$view eq "sdc"} {
   set mode $::env(MODE)
-  append session _$mode
+  append session _${grade}_$mode
 }
 set build_dir $views_dir/work/$session
+if {$timed} {
+  puts "views: $session, $grade at a clk period of $clk_period_ps ps"
+}
 
 # Each view is written under a temporary name and renamed once it is complete
 # and not empty, so that a failed session never leaves a view that make
@@ -229,7 +246,8 @@ switch $view {
     }
   }
 
-  liberty {
+  liberty -
+  ports {
     # load one corner
     # With several corners loaded, the model takes every delay from the
     # slowest one, so the fast view would carry the slow delays and hide
@@ -253,10 +271,11 @@ switch $view {
       north_out [get_ports {l2_st_* fault}] \
       ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hresetn}] \
       ahb_out [get_ports {hreadyout hresp hrdata*}]]
-    set report_dir $views_dir/reports
+    set report_dir $views_dir/reports/$grade
     file mkdir $report_dir
-    set channel [open $report_dir/ports_$corner.txt w]
-    puts $channel "# interface, worst setup and hold slack (ps) at $corner, functional mode"
+    set report $report_dir/ports_$corner.txt
+    set channel [open $report.tmp w]
+    puts $channel "# interface, worst setup and hold slack (ps) at $corner, functional mode, clk period $clk_period_ps ps"
     dict for {name ports} $interfaces {
       set slacks {}
       foreach side {max min} {
@@ -273,12 +292,14 @@ switch $view {
       puts $channel [format "%-10s %8s %8s" $name {*}$slacks]
     }
     close $channel
-    puts "views: port slack at $corner in $report_dir/ports_$corner.txt"
+    publish $report
 
     # write the timing model
-    set path $views_dir/${design}_$corner.lib
-    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $path.tmp
-    publish $path
+    if {$view eq "liberty"} {
+      set path $views_dir/${design}_$corner.lib
+      write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $path.tmp
+      publish $path
+    }
   }
 
   sdc {
@@ -291,12 +312,12 @@ switch $view {
 
     # write the mode for the top
     read_mode_for_top $mode
-    set path $views_dir/${design}_$mode.sdc
+    set path $views_dir/${grade}_$mode.sdc
     write_sdc -no_timestamp $path.tmp
     publish $path
   }
 
   default {
-    error "views: VIEW is $view, not lef, netlist, spef, liberty or sdc"
+    error "views: VIEW is $view, not lef, netlist, spef, liberty, ports or sdc"
   }
 }

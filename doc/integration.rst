@@ -2,7 +2,9 @@
 donkey-chk integration notes
 ============================
 
-donkey-chk is the retirement checker of one redundant core pair, a flat ASAP7 block that runs at 1.0 GHz. It sits in a tall strip between the two cores: the leading core meets its west edge, the trailing core its east edge, the L2 slice and the recovery controller its north edge, and the clocks, resets, scan and the AHB-Lite register bus enter at the south edge. These notes give you what you need to place, power, clock and time the block in the chip. The behaviour at the ports is defined in the interface document (*donkey-chk interface*), and the plan behind it in the specification (*donkey-chk specification*).
+donkey-chk is the retirement checker of one redundant core pair, a flat ASAP7 block that runs at 1.0 GHz, and at 1.05 GHz in its faster speed grade. It sits in a tall strip between the two cores: the leading core meets its west edge, the trailing core its east edge, the L2 slice and the recovery controller its north edge, and the clocks, resets, scan and the AHB-Lite register bus enter at the south edge. These notes give you what you need to place, power, clock and time the block in the chip. The behaviour at the ports is defined in the interface document (*donkey-chk interface*), and the plan behind it in the specification (*donkey-chk specification*).
+
+Both grades use the same layout and GDS and differ only in the ``clk`` period that they are timed at. Each grade has its own assembly SDC files and its own port timing table, which are named in the sections below.
 
 The hand-off folder is built by ``make handoff`` from the final database. Its ``MANIFEST`` lists every file with its size and SHA-256, and it is written only after the view check has passed.
 
@@ -17,7 +19,7 @@ The hand-off folder is built by ``make handoff`` from the final database. Its ``
    * - ``donkey_chk.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9, obstructions on M1 to M7
    * - ``donkey_chk_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of the functional mode at each corner
+     - timing model of the functional mode at each corner, for both grades
    * - ``donkey_chk.v``
      - netlist without taps, fill and other physical-only cells
    * - ``donkey_chk_pg.v``
@@ -25,13 +27,15 @@ The hand-off folder is built by ``make handoff`` from the final database. Its ``
    * - ``donkey_chk_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted parasitics
    * - ``donkey_chk_func.sdc``, ``donkey_chk_shift.sdc``
-     - constraints of the functional and the scan shift mode, written for chip assembly
+     - constraints of the functional and the scan shift mode at 1.0 GHz, written for chip assembly
+   * - ``donkey_chk_1050_func.sdc``, ``donkey_chk_1050_shift.sdc``
+     - the same for the 1.05 GHz grade
    * - ``pins_west.txt``, ``pins_east.txt``, ``pins_north.txt``, ``pins_south.txt``
      - pin orders that the flow places the pins from
    * - ``bus_plan.rst``
      - the bus plan (*donkey-chk bus plan*)
    * - ``integration.rst``, ``integration_pins.rst``, ``integration_ports.rst``, ``integration_spares.rst``
-     - these notes, their pin tables, the port timing table and the table of spare clusters
+     - these notes, their pin tables, the port timing tables of both grades and the table of spare clusters
    * - ``check_views.txt``
      - report of the view check
 
@@ -137,7 +141,7 @@ Clocks and resets
      - Serves
      - Insertion at SS at the registers' clock pins in run 026, min to max (ps)
    * - ``clk``
-     - 1.000 ns
+     - 1.000 ns, 0.952 ns in the 1.05 GHz grade
      - everything except the register block
      - 364 to 545
    * - ``hclk``
@@ -145,7 +149,7 @@ Clocks and resets
      - the register block (AHB-Lite subordinate)
      - 231 to 251
 
-The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 37.3 ps at SS in run 026). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 1.2 ps of that aim at the clock stage in run 026), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
+The 1.05 GHz grade shortens only the ``clk`` period. ``hclk`` stays at 1.876 ns in both grades. The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The data of each crossing is bounded to one ``clk`` period, so the bound is 1.000 ns or 0.952 ns with the grade. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 37.3 ps at SS in run 026). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 1.2 ps of that aim at the clock stage in run 026), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
 
 Both resets are active low and used synchronously, so both clocks must run while a reset is low.
 
@@ -177,9 +181,11 @@ Port timing
 
 Every input is captured in a register next to its pin and every output is driven from a register next to its pin, so no path runs from an input to an output. The block assumes the budgets below for the logic outside it, counted from the mean clock arrival at its registers. An input budget is the part of the cycle that the outside takes before the pin, and an output budget the part that it takes after the pin.
 
+The first table below gives the slacks at 1.0 GHz and the second those of the 1.05 GHz grade. Both are measured on the same layout with the same budgets.
+
 .. include:: integration_ports.rst
 
-The slacks are measured in the sessions that write the timing models, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. The AHB-Lite inputs read -1.3 ps of hold at FF there, so your driver and wire must add at least 1.3 ps to them. The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to 1 ns from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
+The slacks are measured in sessions that load one corner each, as the timing models are written, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. The AHB-Lite inputs read -1.3 ps of hold at FF there, so your driver and wire must add at least 1.3 ps to them. The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to one ``clk`` period (1.000 ns, or 0.952 ns in the 1.05 GHz grade) from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
 
 A ``*_ready`` output that is high in cycle c permits up to two operations in cycle c+1, whatever ``ready`` shows in cycle c+1. A sender therefore registers ``ready`` and gates its ``valid`` with the registered copy, which fits the budget on both sides. This applies to ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready``, ``trail_ld_ready`` and ``trail_st_ready`` (*donkey-chk interface*, section *Operation*, *Ready and valid*).
 
@@ -238,12 +244,12 @@ Every flip-flop of the block is a scan flip-flop, stitched into four chains by l
 
 ``scan_en`` high selects the scan input of every flip-flop and enables every clock gate, so the chains shift on the rising edge of their clock. ``test_mode`` high takes each reset synchronizer's raw input in place of its synchronized output, so that the tester controls the resets during capture. Both are 0 in functional use.
 
-The shift mode is timed at 100 MHz on both clocks, with a 3 ns budget on every port. While it shifts, the tester holds ``scan_en`` and ``test_mode`` high and ``rst_n`` and ``hresetn`` high (inactive). In test mode ``rst_n`` bypasses its synchronizer, and with a 3 ns input delay that path cannot meet the 1 ns bound on the reset, so the shift mode is timed only with both resets held inactive. After scan, reset the block with ``rst_n`` and an ``l2_link_rst_n`` pulse as at power-on, because shifting leaves the held credit count undefined.
+The shift mode is timed at 100 MHz on both clocks, with a 3 ns budget on every port. While it shifts, the tester holds ``scan_en`` and ``test_mode`` high and ``rst_n`` and ``hresetn`` high (inactive). In test mode ``rst_n`` bypasses its synchronizer, and with a 3 ns input delay that path cannot meet the bound of one ``clk`` period on the reset, so the shift mode is timed only with both resets held inactive. After scan, reset the block with ``rst_n`` and an ``l2_link_rst_n`` pulse as at power-on, because shifting leaves the held credit count undefined.
 
 Timing models
 =============
 
-The models describe the functional mode at three corners. Each is written from a session that has that corner alone loaded, with the block's routed netlist and its extracted parasitics.
+The models describe the functional mode at three corners. Each is written from a session that has that corner alone loaded, with the block's routed netlist and its extracted parasitics. A model holds no clock period, so one model per corner serves both grades. It is written at 1.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +274,8 @@ The models describe the functional mode at three corners. Each is written from a
 Each model holds, for every port, the setup and hold of the inputs and the clock-to-output of the outputs against ``clk`` or ``hclk``, with the clock insertion included. Output delays are tables over the load at the pin from 1.44 to 92.16 fF, and input capacitances are the block's own wire and pins. The block's constraints assume a BUFx4 driver on each input and a load of 3 to 10 fF on each port. Those assumptions are left out of the models and of the hand-off SDC, so that your own drivers and wires take their place. The test controls ``scan_en`` and ``test_mode`` are held at 0 in this mode, and the AHB-Lite inputs that the register block does not read (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]`` and ``hwdata[30:17]``) have no arcs. ``rst_n`` has a setup arc only.
 
 The parasitics come from the platform's one set of extraction rules, so the three SPEF files are the same extraction. The SDC files give the clocks, the port delays and the exceptions of each mode as the block is signed off. Their port delays refer to the block's mean clock arrival through a register clock pin inside the block (``-reference_pin``), so they can be read only with the netlist, when you time the block flat in the chip. With the models, the arcs already carry that timing.
+
+Use ``donkey_chk_func.sdc`` and ``donkey_chk_shift.sdc`` for the chip at 1.0 GHz, and ``donkey_chk_1050_func.sdc`` and ``donkey_chk_1050_shift.sdc`` for the 1.05 GHz grade. The two pairs differ only in the ``clk`` period and in the bounds on ``rst_n`` and on the crossings, which follow it. The tool writes the grade's period and bounds as 952.0001 ps, which is its rounding of 952 ps.
 
 The ``fakeregfile_128x64`` macros have a typical view only. Every corner uses it, with a derate of 10% on the macro instances in place of the 5% on the rest of the block. Every figure at SS and FF that includes paths through the macros is therefore an estimate. The port arcs start or end at registers next to the pins, so the models' arcs do not pass through the macros, but the block's own slacks at SS and FF below do.
 

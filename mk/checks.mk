@@ -22,19 +22,24 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
+# Judge the placed database against both grades' limits.
 ci-early: $(BUILD)/3_gpl.odb
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD)/3_gpl.odb --out $(CI_OUT)/early
+	@failed=0; for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml -j 4 --early $(BUILD)/3_gpl.odb --out $(CI_OUT)/early_$$grade || failed=1; \
+	done; exit $$failed
 
 tag-check:
 	tests/tag_check/run.sh
 
 # speed grades
 # One layout signs off at both. A grade is named after its configuration
-# signoff/GRADE.toml, and its clk period (ps) here must equal the one that
-# the configuration's modes pass.
+# signoff/GRADE.toml, and its clk period (ps) is read from the functional
+# mode there, so that the own checks and views time what sign-off times.
 SIGNOFF_GRADES := donkey_chk donkey_chk_1050
-CLK_PERIOD_donkey_chk := 1000
-CLK_PERIOD_donkey_chk_1050 := 952
+grade_period = $(shell python3 -c 'import tomllib; modes = tomllib.load(open("signoff/$(1).toml", "rb"))["mode"]; \
+  print(next(mode["vars"]["CLK_PERIOD_PS"] for mode in modes if mode["name"] == "func"))')
+CLK_PERIOD_donkey_chk := $(call grade_period,donkey_chk)
+CLK_PERIOD_donkey_chk_1050 := $(call grade_period,donkey_chk_1050)
 GRADE_PERIODS = $(foreach grade,$(SIGNOFF_GRADES),$(grade):$(CLK_PERIOD_$(grade)))
 
 # full sign-off

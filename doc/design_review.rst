@@ -2,7 +2,7 @@
 donkey-chk design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, R15 to R25 from a review of the plan as changed for them, R26 and R27 are cases 5 and 6 of the second review of the plan, R28 to R32 come from a review of the plan for spare cells and late changes, and R33 to R35 from a reading of the documents against the frozen RTL and the bench, where the RTL and the bench were right and the documents were corrected. The names of tests are bench runs (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. The table keeps every fault that they could show, the fix taken into the specification, and the test or run that covers it. Cases R11 to R14 came from a second reading of the plan and the requirements, R15 to R25 from a review of the plan as changed for them, R26 and R27 are cases 5 and 6 of the second review of the plan, R28 to R32 come from a review of the plan for spare cells and late changes, R33 to R35 from a reading of the documents against the frozen RTL and the bench, where the RTL and the bench were right and the documents were corrected, and R36 to R40 from a review of the plan for the 1.05 GHz speed grade. The names of tests are bench runs (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -188,5 +188,30 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - No RTL change. The interface (section *Resets*) and the specification give, with the fall's cycle as cycle 0, the cycles in which each output may still be high: 0 to 2 for ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready`` and ``trail_st_ready``, and 0 to 3 for ``trail_ld_ready``, ``trail_lv_valid``, ``trail_br_valid`` and ``l2_st_valid``. A transfer that those readies permit is discarded by the reset. These cycles come before the logic behind each port is in reset, so no port accepts a transfer while that logic is in reset. A fall inside the first synchronizer stage's setup and hold window may add one cycle.
      - ``make ready-reset`` (``tests/ready_reset``: full traffic on every port and ``rst_n`` falling at 13 phases from 1 to 999 ps after an edge; each output must be low from its stated cycle and still high in the cycle before, and after the reset the counts must read zero and the first values, outcomes and stores must be the new program's); ``make ready-reset-fails`` (a stated count one cycle too small, one a cycle too large, and an RTL copy whose ``lead_st_ready`` is not reset)
+   * - R36
+     - The three bounds of 1000 ps on ``rst_n`` and on both crossings stood in the constraints that both modes read, and the scan shift constraints read no period. With the 1.05 GHz grade's longest bound of 0.952 ns, the grade's sign-off would fail its constraint check in both modes.
+     - serious
+     - Both modes read the ``clk`` period from one variable (``CLK_PERIOD_PS``), which also sets the three bounds. Each sign-off configuration passes it in both modes: 1000 ps for the block, 952 ps for the grade.
+     - the constraint checks of both sign-off configurations in the release run
+   * - R37
+     - A duplicated head register built from the same next-state logic is merged by synthesis before mapping, so the 35-load net stays and nothing reports it. Kept copies add area, and the outline check leaves about 7.5 um2 of synthesized cell area before the derived outline passes the frozen one.
+     - serious
+     - RTL duplication is the last lever, after threshold voltage, sizing, useful skew and placement. Copies are kept by attribute, counted after synthesis and held to the 7.5 um2.
+     - RELEASE_R37
+   * - R38
+     - The north outputs kept +68.7 ps at SS in release 1.3's port table, with an ideal driver and no load. At 952 ps they keep about +21 ps before sign-off's 10 fF load, which costs about 17 ps, while the plan claimed about 200 ps and did not list the north edge among the paths to fix. The window for the port registers also narrows to 47.6 ps.
+     - serious
+     - The budgets come from the measured port table, and the north port paths are repaired with the core paths at 952 ps.
+     - the port checks of the grade's sign-off, and the port table of each grade in the integration notes
+   * - R39
+     - Synthesis takes its 1000 ps target from the flow settings, and retargeting it to 952 ps would map the whole flat netlist again and move the derived outline.
+     - minor
+     - Synthesis stays at 1000 ps and the layout is built at 952 ps from the floorplan on.
+     - RELEASE_R39
+   * - R40
+     - The hand-off built one functional assembly constraint file and one port table, and the integration notes gave ``clk`` as 1.000 ns, so one bin's assembly constraints would differ from its sign-off.
+     - minor
+     - The hand-off carries a functional assembly constraint file and a port timing table for each grade, and the integration notes say which file serves which grade.
+     - the view check and the hand-off folder of the release run
 
 Checked and found to hold, on the plan's own figures: two reads or two writes in one cycle never meet in one macro port; every strip crossing fits in one cycle at SS at about 100 ps per 100 um on repeated M5; the LVQ read cycle is about 700 ps; port budgets keep about 190 ps of margin with registers at the pins; about 1,180 bus bits cross mid-strip against about 2,190 M5 and M7 tracks after straps; macro hold needs 2 to 5 buffers on each input at FF on the near macros only.

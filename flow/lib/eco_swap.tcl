@@ -162,7 +162,11 @@ proc swap_paths_to_fastest {scene margin_ps max_paths slvt_max_pct} {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set db_inst [[sta::sta_to_db_pin $pin] getInst]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set db_inst [$db_pin getInst]
       if {[$db_inst isFixed] || [[$db_inst getMaster] isBlock] || [dict exists $chosen $db_inst]} {
         continue
       }

@@ -31,6 +31,20 @@ foreach port {scan_en test_mode} {
 set register_block [unit_cells $register_block_logic]
 fence_cells register_block $register_block $register_block_fence
 
+# fence the SCB release loop's registers together
+# Left free at 952 ps, the heads sat 120 um apart and the credit count and
+# sequence number in the west channel's south end, so the loop from the
+# trailing head through the compare and back to the window head ran about
+# 440 um of wire. Only the registers are fenced, and the release logic
+# between them gathers round the fence.
+set scb_loop {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $scb_loop_registers [$inst getName]]} {
+    lappend scb_loop $inst
+  }
+}
+fence_cells scb_loop $scb_loop $scb_loop_fence
+
 # place the spare clusters before the logic, which then flows round them
 place_spares
 

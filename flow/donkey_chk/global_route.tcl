@@ -5,7 +5,6 @@ source flow/lib/libs.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
-source flow/lib/eco_swap.tcl
 source flow/lib/clock.tcl
 source scripts/scan.tcl
 set_thread_count $threads
@@ -116,8 +115,6 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Global routing read setup 42 ps better than extraction on the first
 # routed design, so repair here keeps a wider margin.
 set routed_setup_margin_ps 50
-swap_paths_to_fastest ss [expr {$routed_setup_margin_ps + $vt_window_ps}] 3000 $vt_slvt_max_pct
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose

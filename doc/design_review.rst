@@ -197,7 +197,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A duplicated head register built from the same next-state logic is merged by synthesis before mapping, so the 35-load net stays and nothing reports it. Kept copies add area, and the outline check leaves about 7.5 um2 of synthesized cell area before the derived outline passes the frozen one.
      - serious
      - RTL duplication is the last lever, after threshold voltage, sizing, useful skew and placement. Copies are kept by attribute, counted after synthesis and held to the 7.5 um2.
-     - RELEASE_R37
+     - no copy was needed: fencing the loop's registers together (run 030) closed it at 952 ps, so the RTL and the synthesized netlist are release 1.3's
    * - R38
      - The north outputs kept +68.7 ps at SS in release 1.3's port table, with an ideal driver and no load. At 952 ps they keep about +21 ps before sign-off's 10 fF load, which costs about 17 ps, while the plan claimed about 200 ps and did not list the north edge among the paths to fix. The window for the port registers also narrows to 47.6 ps.
      - serious
@@ -207,7 +207,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Synthesis takes its 1000 ps target from the flow settings, and retargeting it to 952 ps would map the whole flat netlist again and move the derived outline.
      - minor
      - Synthesis stays at 1000 ps and the layout is built at 952 ps from the floorplan on.
-     - RELEASE_R39
+     - the synthesized netlist and area report of every run of release 1.4, byte for byte those of release 1.3 (run 026)
    * - R40
      - The hand-off built one functional assembly constraint file and one port table, and the integration notes gave ``clk`` as 1.000 ns, so one bin's assembly constraints would differ from its sign-off.
      - minor

@@ -268,3 +268,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 7,977
      - SIGNOFF PASS with the base layers frozen; 15 nets rerouted
+   * - 029
+     - global routing at 952 ps, the flow of release 1.3
+     - +6.4
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 8,002
+     - the SCB release loop spread over 440 um of wire; repair at placement stopped at -87.1 ps

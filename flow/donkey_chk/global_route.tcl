@@ -47,7 +47,7 @@ report_stage_timing routed
 # which then read 327.2 ps after extraction (run 020). The net repair must
 # follow repair_design in the same session, which sets up the legalizer
 # that it uses.
-proc wide_nets {min_loads min_span_um} {
+proc wide_nets {min_loads min_span_um {driver *}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -57,10 +57,17 @@ proc wide_nets {min_loads min_span_um} {
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     set xs {}
     set ys {}
+    set driven 0
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      if {[$iterm isOutputSignal] && [string match $driver [[[$iterm getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+    if {$driver ne "*" && !$driven} {
+      continue
     }
     set span 0
     if {[llength $xs]} {
@@ -73,15 +80,15 @@ proc wide_nets {min_loads min_span_um} {
   return $nets
 }
 
-proc repair_wide_nets {min_loads min_span_um margin_pct} {
-  set nets [wide_nets $min_loads $min_span_um]
+proc repair_wide_nets {min_loads min_span_um margin_pct {driver *}} {
+  set nets [wide_nets $min_loads $min_span_um $driver]
   set cells [llength [get_cells *]]
   set before [worst_load_slew_ps $nets]
   foreach name $nets {
     rsz::repair_net_cmd [get_nets $name] 0 $margin_pct 0
   }
-  puts [format "repair_wide_nets: %d nets of %d loads or %.0f um or more, worst slew %.1f ps before, %d buffers added" \
-    [llength $nets] $min_loads $min_span_um $before [expr {[llength [get_cells *]] - $cells}]]
+  puts [format "repair_wide_nets: %d nets of %d loads or %.0f um or more driven by %s, worst slew %.1f ps before, %d buffers added" \
+    [llength $nets] $min_loads $min_span_um $driver $before [expr {[llength [get_cells *]] - $cells}]]
 }
 
 proc worst_load_slew_ps {nets} {
@@ -127,6 +134,11 @@ repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -skip
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set_dont_use $hold_cells
+# Repair the long nets of the delay cells against the wide margin too. A
+# delay cell drives weakly, and hold repair puts it at the driving end: in
+# run 030 one at an input pin drove 52 um of wire to the port register,
+# whose buffer read 326 ps at SS after extraction, over the 320 ps limit.
+repair_wide_nets 100000 30 40 HB*
 global_route -start_incremental
 join_fence_group register_block
 detailed_placement

@@ -335,7 +335,7 @@ Clocks, resets and test
 Clocks
 ------
 
-``clk`` (1.000 ns) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one. The tree builder moves a branch point that falls on a macro to the macro's nearest edge, so after it has run, a leaf buffer that stands on a macro or more than 15 um from the centre of its registers is moved to the register nearest that centre. The trees' roots are BUFx24, since the ``hclk`` root drives sixteen buffers in the register block, but the gated trees' roots that drive 8 buffers or fewer are BUFx12f; a gated root that drives more stays BUFx24, since the east copy of the event gate drives 16 and a BUFx12f gave it 65.4 ps at SS (run 019). A gated tree's root that the legalizer leaves more than 10 um from its clock gate is put beside the gate, and the cells around it are legalized again. The log gate, whose registers span the strip, had its root legalized across the column. A clock gate with registers beside the macro column on both sides gets a copy on the far side before the trees are built. The copy shares the gate's clock, enable and test enable and clocks the far side's registers, so that only the ungated tree crosses the column, whose only crossing layer (M6) the buses to the east macros fill. The read-port event gate and the two log gates are copied so: the event tree's crossing wires had gone round the column's end, up to 151.8 ps of slew at SS in run 016. The few clock nets of the ungated tree that cross the column carry the root nets' non-default rule, with which the root nets always crossed straight; without it a repeater's net to a log gate went round by the die's edge and read 91.5 ps (run 020).
+``clk`` (1.000 ns, 0.952 ns in the 1.05 GHz grade) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one. The tree builder moves a branch point that falls on a macro to the macro's nearest edge, so after it has run, a leaf buffer that stands on a macro or more than 15 um from the centre of its registers is moved to the register nearest that centre. The trees' roots are BUFx24, since the ``hclk`` root drives sixteen buffers in the register block, but the gated trees' roots that drive 8 buffers or fewer are BUFx12f; a gated root that drives more stays BUFx24, since the east copy of the event gate drives 16 and a BUFx12f gave it 65.4 ps at SS (run 019). A gated tree's root that the legalizer leaves more than 10 um from its clock gate is put beside the gate, and the cells around it are legalized again. The log gate, whose registers span the strip, had its root legalized across the column. A clock gate with registers beside the macro column on both sides gets a copy on the far side before the trees are built. The copy shares the gate's clock, enable and test enable and clocks the far side's registers, so that only the ungated tree crosses the column, whose only crossing layer (M6) the buses to the east macros fill. The read-port event gate and the two log gates are copied so: the event tree's crossing wires had gone round the column's end, up to 151.8 ps of slew at SS in run 016. The few clock nets of the ungated tree that cross the column carry the root nets' non-default rule, with which the root nets always crossed straight; without it a repeater's net to a log gate went round by the die's edge and read 91.5 ps (run 020).
 
 The register files have a balanced tree of their own, fed from the register tree so that they are clocked early. Each macro has a BUFx24 beside its clock pins, which drives their 50 fF in about 42 ps of slew at SS (a BUFx12f gave 64 ps against the 60 ps limit). The west and east macros have mirrored trees in the channels on their own sides. On each side a BUFx24 drives the leaf buffers of two rows, these drivers are paired up the column to one root at its middle, and a wire longer than 50 um gets a repeater half way, so every macro sees the same stages and nearly the same wire. No clock wire crosses the column, because the tracks over the macros are taken by the buses to the east macros, and leaves fed across the column from the west had their wires sent round the column's end. Each root is fed from the point of the register tree nearby on its own side that makes its macros arrive 50 ps ahead of the registers' mean at the slow corner, straight from a driver's output or through up to four delay buffers spread along its wire. The clock stage prints each macro's arrival and stops when one is more than 30 ps from the aim. An 80 ps lead was aimed at first, but no point of the register tree near the column's middle arrives early enough for it without a wire that breaks the clock slew limit. The early clock covers part of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only, whose port registers must sit within 94 ps (5% of its period) of its mean arrival. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
 
@@ -432,6 +432,8 @@ The outline is fixed from 52% starting utilization: synthesized cell area plus m
 
 The register block is fenced because the placer, left free, pulled it to the middle of the strip toward the log unit, where the AHB-Lite input paths from the south pins to the read data kept only 31 ps at SS (run 007). Its fence takes its flip-flops by name and the logic in their fan-in, at about half the fence's area.
 
+The 45 registers of the SCB release loop are fenced together in a 15.12 x 4.32 um box of the east channel beside LVQ bank 1, between the trailing queue below and the head window above. They are the heads and counts of the head window and the trailing queue, the head sequence number, the L2 credit count and the link, freeze and copy flags. Each of them feeds the release decision and takes it back in the same cycle. Left free, the placer spread them over 120 um of the east channel and the south end of the west channel, and at 952 ps the loop's worst path carried about 440 um of wire and missed by 87 ps at placement (run 029). Only the registers are fenced, and the release logic gathers round the fence.
+
 The leading core's retire pins sit at the south end of the west edge and the trailing core's replay port at the north end of the east edge. The trailing core is the same core mirrored, so its retire port, which carries its stores, sits at the south end of the east edge. Both pin orders are files that the flow places from.
 
 Vertical buses run on M5 and M7, in the channels and over the macros, which block only M1 to M4. Horizontal jogs use M4 and M6. Each lane's 128-bit codeword splits into its west and east half, so each channel carries half of every queue bus. The bus plan (*donkey-chk bus plan*) gives every bus its width, edges, layers, stations and cycles.
@@ -492,3 +494,33 @@ Budgets
 =======
 
 Setup is met at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at SS and FF with 8 ps. Port delays are 400 ps on the west and east edges, 550 ps on the north edge and 900 ps on AHB-Lite, counted from the mean clock arrival. Every input is captured in a register next to its pin and every output is driven from a register next to its pin, so no path runs from an input pin to an output pin. With about 70 ps of clock-to-output, 30 ps of setup, 30 ps of uncertainty and up to 50 ps of skew at the port registers, an input on the west or east edge keeps about 400 ps of its 600 ps, an output about 400 ps, a north output about 250 ps and an AHB input about 850 ps. The measured margins are in the run records. At most 32% of cells are SLVT. Signals route on M1 to M7.
+
+Speed grade 1.05 GHz
+====================
+
+Parts paired with DDR5-8400 run ``clk`` at 1.05 GHz, so one layout is signed off twice: against the block's limits at 1.000 ns and against the grade's limits at 0.952 ns. Both modes' constraints read the ``clk`` period from the variable ``CLK_PERIOD_PS``, which each sign-off configuration passes in both modes (1000 for the block, 952 for the grade). The same variable sets the bounds on ``rst_n`` and on both crossings, which are one ``clk`` period. Synthesis keeps its 1000 ps target, so the netlist and the outline derived from it are those of release 1.3, and the flow builds the layout at 952 ps from the floorplan on. ``hclk``, scan shift, the uncertainties, the derates and every other limit are the same in both grades.
+
+The port delays are absolute times, so every ``clk`` port path loses the full 48 ps at 952 ps. Release 1.3's port slacks at SS, measured in the timing-model sessions on its final database (run 026), were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - At 1000 ps (ps)
+     - At 952 ps (ps)
+   * - West inputs
+     - +133.3
+     - +85.3
+   * - East inputs
+     - +229.4
+     - +181.4
+   * - North inputs
+     - +102.5
+     - +54.5
+   * - North outputs
+     - +68.7
+     - +20.7
+
+Those sessions have an ideal driver and no load at the pins, and sign-off's 10 fF on the north outputs costs about 17 ps, so the north edge is about as tight as the core paths. The port registers must sit within 47.6 ps (5% of 952 ps) of the mean arrival.
+
+The core paths that lose the 48 ps first are the SCB release loop, the read port's SEC-DED decode and the north port paths. The loop's registers are fenced together (section *Floorplan*). After timing repair at placement and after the clock tree, the cells of every path within 40 ps of the setup margin take their fastest threshold-voltage flavour, which keeps each cell's outline. The flow holds the SLVT share under 20%, well inside the 32% allowed, so that the swap stage on the routed design keeps room. Hold is repaired with delay cells at both corners as before, and the delay cells' long nets are repaired at global routing against the 40% slew margin of the wide nets, because a delay cell drives weakly.

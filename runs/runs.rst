@@ -277,3 +277,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - -
      - 8,002
      - the SCB release loop spread over 440 um of wire; repair at placement stopped at -87.1 ps
+   * - 030
+     - final database at 952 ps, release loop fenced
+     - +25.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,003
+     - two slew misses at SS on a delay cell's 52 um net; not signed off

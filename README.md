@@ -66,11 +66,12 @@ You need the installed tools: `signoff` (the sign-off command, which judges what
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its checks, early sign-off on the placed database, the floorplan targets and the tag check |
+| `make ci` (run by `.ci/run`) | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its checks, early sign-off of both grades on the placed database, the floorplan targets, the tag check and the readies after `rst_n` falls |
 | `make synth`, `floorplan`, `gpl`, `resize`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` |
-| `make views`, `make handoff`, `make check-views` | the abstract, netlists, SPEF, one Liberty model per corner and the assembly SDCs; the hand-off folder with the GDS, pin orders, bus plan and integration notes; the check of the views against each other |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off folder, then `signoff run` in full and the project's own checks (about two hours on eight cores) |
-| `make picture`, `make pin-table`, `make port-table`, `make spare-table` | the layout picture above, and the pin, port timing and spare cluster tables of the integration notes |
+| `make views`, `make handoff`, `make check-views` | the abstract, netlists, SPEF, one Liberty model per corner and the assembly SDCs of both grades; the hand-off folder with the GDS, pin orders, bus plan and integration notes; the check of the views against each other |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off folder, then `signoff run` in full with the block's configuration (`signoff/donkey_chk.toml`, 1.0 GHz) and the grade's (`signoff/donkey_chk_1050.toml`, 1.05 GHz) on that one build, and the project's own checks |
+| `make picture`, `make pin-table`, `make port-table`, `make spare-table` | the layout picture above, and the pin, port timing (one for each grade) and spare cluster tables of the integration notes |
+| `make ready-reset`, `make ready-reset-fails` | the readies and output valids after `rst_n` falls, at 13 phases of the `clk` cycle, and three bad inputs on which that test must fail |
 | `make spare-check` | the check of every spare cell on the final database against its plan (also run by `make signoff`) |
 | `make eco-trial`, `make eco-trial-signoff` | the trial metal-only ECO on the routed release (`build/eco_trial/`) and its sign-off with `signoff/donkey_chk_eco.toml`, outside `make signoff` |
 | `make net-correlation` | the global-route estimate against sign-off's extraction, net by net on the worst 50 setup paths at SS |

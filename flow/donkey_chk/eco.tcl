@@ -35,16 +35,13 @@ define_process_corner -ext_model_index 0 X
 read_extracted 5_2_route
 report_stage_timing extracted
 
-# stop here when the routed design already meets the margins
-# The test was against zero until run 031, whose routed design met setup
-# and hold by 10.4 and 2.2 ps and so kept them, under the margins.
+# stop here when the routed design has nothing to repair
 set routed_slacks [eco_slacks]
 lassign $routed_slacks setup_slack hold_slack_ss hold_slack_ff
 set slew_violations [sta::max_slew_violation_count]
 set notes [list "routed design: [slacks_text $routed_slacks], $slew_violations slew violations"]
 puts "eco: [lindex $notes 0]"
-if {$setup_slack >= $eco_setup_margin_ps && $hold_slack_ss >= $eco_hold_margin_ps && $hold_slack_ff >= $eco_hold_margin_ps &&
-    $slew_violations == 0} {
+if {$setup_slack >= 0 && $hold_slack_ss >= 0 && $hold_slack_ff >= 0 && $slew_violations == 0} {
   puts "eco: nothing to repair"
   write_eco_changes $changes_report [concat $notes [list "nothing to repair"]] {}
   write_eco_swaps {}

@@ -14,3 +14,8 @@ vars = { CLK_PERIOD_PS = "952" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD_PS = "952" }
+
+# The bench runs clk at 1.0 ns unless told, and power is taken at the
+# signed-off period.
+[power]
+workload = "test=workload +period_ns=0.952"

@@ -128,7 +128,7 @@ Below them the block's own grid runs M1 and M2 rails, M5 and M6 straps, and M7 s
 
 Your grid connects to the block on the same 10.8 um pitch. Align your M9 straps with the block's M9 pins and run them over the pins, which connects them by overlap along the whole length of the strip. Your M8 straps from the cores can meet the M8 pins at the same y positions. The M8 pins stop short of the die edges (``VSS`` 3.52 um from the west edge, ``VDD`` 6.72 um), and the space between is free on M8, so extend your straps over it onto the pins.
 
-The sign-off run of the routed design (run 026) gives a static drop of 1.46% at TT with 161.1 mW, with each macro counted at 2 mW as the specification sets (section *Power*). Both figures are estimates.
+The sign-off runs of the routed design give a static drop of 1.46% at TT with 161.2 mW at 1.0 GHz (run 031), and 1.51% with 167.5 mW in the 1.05 GHz grade (run 032), with each macro counted at 2 mW as the specification sets (section *Power*). These figures are estimates.
 
 Clocks and resets
 =================
@@ -139,17 +139,17 @@ Clocks and resets
    * - Clock
      - Period
      - Serves
-     - Insertion at SS at the registers' clock pins in run 026, min to max (ps)
+     - Mean arrival at SS at the port registers' clock pins in run 031 (ps)
    * - ``clk``
      - 1.000 ns, 0.952 ns in the 1.05 GHz grade
      - everything except the register block
-     - 364 to 545
+     - 372.1
    * - ``hclk``
      - 1.876 ns
      - the register block (AHB-Lite subordinate)
-     - 231 to 251
+     - 233.4
 
-The 1.05 GHz grade shortens only the ``clk`` period. ``hclk`` stays at 1.876 ns in both grades. The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The data of each crossing is bounded to one ``clk`` period, so the bound is 1.000 ns or 0.952 ns with the grade. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 37.3 ps at SS in run 026). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 1.2 ps of that aim at the clock stage in run 026), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
+The 1.05 GHz grade shortens only the ``clk`` period. ``hclk`` stays at 1.876 ns in both grades. The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The data of each crossing is bounded to one ``clk`` period, so the bound is 1.000 ns or 0.952 ns with the grade. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 36.5 ps at SS in run 031). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 4.0 ps of that aim at the clock stage in run 031), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
 
 Both resets are active low and used synchronously, so both clocks must run while a reset is low.
 
@@ -185,7 +185,7 @@ The first table below gives the slacks at 1.0 GHz and the second those of the 1.
 
 .. include:: integration_ports.rst
 
-The slacks are measured in sessions that load one corner each, as the timing models are written, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. The AHB-Lite inputs read -1.3 ps of hold at FF there, so your driver and wire must add at least 1.3 ps to them. The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to one ``clk`` period (1.000 ns, or 0.952 ns in the 1.05 GHz grade) from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
+The slacks are measured in sessions that load one corner each, as the timing models are written, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. The west-edge inputs read -4.1 ps of hold at FF there, so your driver and wire must add at least 4.1 ps to them. The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to one ``clk`` period (1.000 ns, or 0.952 ns in the 1.05 GHz grade) from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
 
 A ``*_ready`` output that is high in cycle c permits up to two operations in cycle c+1, whatever ``ready`` shows in cycle c+1. A sender therefore registers ``ready`` and gates its ``valid`` with the registered copy, which fits the budget on both sides. This applies to ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready``, ``trail_ld_ready`` and ``trail_st_ready`` (*donkey-chk interface*, section *Operation*, *Ready and valid*).
 
@@ -291,7 +291,7 @@ Each cluster's cells fill two rows about 3.7 um wide, from the row that holds th
 Sign-off status
 ===============
 
-The block is signed off as release 1.3. Run 026, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS, and every own check passes: setup and hold are met in both modes at SS, TT and FF (setup +25.2 ps at SS, hold +15.4 ps at SS and +5.5 ps at FF, estimates), no data pin exceeds 320 ps (290.8 ps at worst), every clock-tree pin is within 60 ps at every corner (57.7 ps at worst, at SS), and DRC and LVS pass. The ``--release`` run on the same build (run 027) gives SIGNOFF PASS. Time the block from this hand-off's models.
+The block is signed off as release 1.4, at 1.0 GHz and in the 1.05 GHz grade, from one layout. Run 031, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS at 1.0 GHz, and every own check passes: setup and hold are met in both modes at SS, TT and FF (setup +56.2 ps at SS, hold +18.9 ps at SS and +2.2 ps at FF, estimates), no data pin exceeds 320 ps (298.1 ps at worst), every clock-tree pin is within 60 ps at every corner, and DRC and LVS pass. The grade's sign-off on the same build (run 032) gives SIGNOFF PASS with setup +10.4 ps at SS and the same hold. The ``--release`` runs of both configurations on the same build (run 033) give SIGNOFF PASS. Time the block from this hand-off's models, with the assembly constraints of your grade.
 
 Pin tables
 ==========

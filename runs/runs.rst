@@ -286,3 +286,30 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,003
      - two slew misses at SS on a delay cell's 52 um net; not signed off
+   * - 031
+     - sign-off of both grades, clean checkout
+     - +56.2 (+10.4 at 952 ps)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,002
+     - SIGNOFF PASS at 1.0 GHz, every own check passing; the grade failed power and IR drop on its workload's period
+   * - 032
+     - the grade's sign-off on run 031's build
+     - +10.4
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,002
+     - SIGNOFF PASS at 1.05 GHz
+   * - 033
+     - signoff run --release of both grades on run 031's build
+     - +56.2 (+10.4 at 952 ps)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,002
+     - release 1.4

@@ -35,19 +35,21 @@ define_process_corner -ext_model_index 0 X
 read_extracted 5_2_route
 report_stage_timing extracted
 
-# stop here when the routed design has nothing to repair
+# stop here when the routed design meets the margins
+# Until release 1.4 the test was against zero, so the routed design of run
+# 031 kept setup at 10.4 ps and hold at FF at 2.2 ps, under the margins.
+set eco_margins [list $eco_setup_margin_ps $eco_hold_margin_ps $eco_hold_margin_ps]
 set routed_slacks [eco_slacks]
-lassign $routed_slacks setup_slack hold_slack_ss hold_slack_ff
+set routed_short [margin_shortfall $routed_slacks $eco_margins]
 set slew_violations [sta::max_slew_violation_count]
 set notes [list "routed design: [slacks_text $routed_slacks], $slew_violations slew violations"]
 puts "eco: [lindex $notes 0]"
-if {$setup_slack >= 0 && $hold_slack_ss >= 0 && $hold_slack_ff >= 0 && $slew_violations == 0} {
-  puts "eco: nothing to repair"
-  write_eco_changes $changes_report [concat $notes [list "nothing to repair"]] {}
+if {$routed_short == 0.0 && $slew_violations == 0} {
+  puts "eco: the routed design meets the margins, nothing to repair"
+  write_eco_changes $changes_report [concat $notes [list "margins met, nothing to repair"]] {}
   write_eco_swaps {}
   exit
 }
-set best_ps [tcl::mathfunc::min {*}$routed_slacks]
 set kept_changes {}
 
 # repair setup with threshold-voltage swaps only
@@ -100,20 +102,57 @@ if {$slvt_pct > $eco_slvt_max_pct} {
 }
 
 # keep the swaps only where they gained
-# The worst of setup and hold slack decides, and the slew misses may not
-# grow.
+# Slack below zero counts first, then slack below the margins, and the slew
+# misses may not grow.
 set swapped_slacks [eco_slacks]
-set swapped_ps [tcl::mathfunc::min {*}$swapped_slacks]
 set swapped_slews [sta::max_slew_violation_count]
 lappend notes "after [llength $changes] threshold-voltage swaps: [slacks_text $swapped_slacks], $swapped_slews slew violations" \
   [format "SLVT share: %.2f%% (%d of %d cells)" $slvt_pct $slvt $cells]
 puts "eco: [lindex $notes end-1]"
-if {($swapped_ps > $best_ps && $swapped_slews <= $slew_violations) || ($swapped_ps >= $best_ps && $swapped_slews < $slew_violations)} {
+set routed_below [margin_shortfall $routed_slacks {0 0 0}]
+set swapped_below [margin_shortfall $swapped_slacks {0 0 0}]
+set swapped_short [margin_shortfall $swapped_slacks $eco_margins]
+if {$swapped_slews <= $slew_violations && ($swapped_below < $routed_below || ($swapped_below == $routed_below &&
+    ($swapped_short < $routed_short || ($swapped_short == $routed_short && $swapped_slews < $slew_violations))))} {
   set kept_changes $changes
   lappend notes "swaps kept"
 } else {
   puts "eco: the swaps gained nothing, so the routed database is kept"
   lappend notes "swaps gained nothing and are dropped"
+}
+
+# go back to the routed design when the swaps are dropped
+if {![llength $kept_changes]} {
+  foreach change $changes {
+    lassign $change name old_master new_master
+    replace_cell [get_cells $name] $old_master
+  }
+  read_mode_sdc func
+  unset_case_analysis [get_ports scan_en]
+  read_spefs 5_2_route
+}
+
+# report each margin that the stage did not reach
+# The flow goes on, since the margins are the flow's own and sign-off holds
+# the design to the specification's limits.
+set final_slacks [eco_slacks]
+lassign $final_slacks setup_slack hold_slack_ss hold_slack_ff
+foreach {figure slack margin_ps path_delay corner} [list \
+    "setup at SS" $setup_slack $eco_setup_margin_ps max ss \
+    "hold at SS" $hold_slack_ss $eco_hold_margin_ps min ss \
+    "hold at FF" $hold_slack_ff $eco_hold_margin_ps min ff] {
+  if {$slack >= $margin_ps} {
+    continue
+  }
+  lappend notes [format "%s reached %.1f ps, under its margin of %d ps" $figure $slack $margin_ps]
+  puts "eco: [lindex $notes end], held by this path:"
+  report_checks -path_delay $path_delay -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+set final_slews [sta::max_slew_violation_count]
+if {$final_slews} {
+  lappend notes "$final_slews pins over their slew limit"
+  puts "eco: [lindex $notes end]:"
+  report_check_types -max_slew -violators -digits 1
 }
 
 # write the swaps for eco_apply.tcl

@@ -1,10 +1,15 @@
 # Edits on the routed database and the checks that they keep its wires
 
-# Extract the routed wires, write them as $name.spef and read them into each
-# corner on its own, since one read serves only the first corner's hold.
+# Extract the routed wires, write them as $name.spef and read them in
 proc read_extracted {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/$name.spef
+  read_spefs $name
+}
+
+# Read $name.spef into each corner on its own, since one read serves only
+# the first corner's hold.
+proc read_spefs {name} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::build_dir/$name.spef
   }
@@ -20,6 +25,15 @@ proc eco_slacks {} {
 
 proc slacks_text {slacks} {
   return [format "setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF" {*}$slacks]
+}
+
+# Sum of the ps by which the slacks of eco_slacks fall short of their margins
+proc margin_shortfall {slacks margins} {
+  set total 0.0
+  foreach slack $slacks margin $margins {
+    set total [expr {$total + max(0.0, $margin - $slack)}]
+  }
+  return $total
 }
 
 # Repair setup with the given moves only, on the parasitics already read.

@@ -118,6 +118,26 @@ package donkey_chk_ref_pkg;
     endcase
   endfunction
 
+  // LOG_* words against one record, with either release figure
+  function automatic bit record_fits(logic [31:0] words[9], record_t record, logic [8:0] figure_alt);
+    record_t other = record;
+    bit same = 1;
+    bit same_alt = 1;
+    other.release_seq = figure_alt;
+    for (int i = 0; i < 9; i++) begin
+      if (words[i] !== record_word(record, i)) same = 0;
+      if (words[i] !== record_word(other, i)) same_alt = 0;
+    end
+    return same || same_alt;
+  endfunction
+
+  // queue of a fault kind
+  function automatic int kind_queue(logic [3:0] kind);
+    if (kind >= 1 && kind <= 3) return Q_SCB;
+    if (kind >= 4 && kind <= 6) return Q_LVQ;
+    return Q_BOQ;
+  endfunction
+
   // xorshift source, independent of $urandom
   class random_source;
     longint unsigned state;
@@ -557,6 +577,12 @@ package donkey_chk_ref_pkg;
 
     function logic [10:0] pair_seq(int n);
       return 11'(n % 512);
+    endfunction
+
+    // entry number of a sequence number, within two laps
+    function int seq_entry(int q, logic [10:0] seq);
+      if (q == Q_LVQ) return int'(seq[10]) * lvq_capacity() + int'(seq[9:3]) * banks + int'(seq[2:0]);
+      return int'(seq[8:0]);
     endfunction
 
     function int lvq_capacity();

@@ -24,6 +24,9 @@ module donkey_chk_tb;
   int    expect_l2_credits = 16;
   int    expect_boq_credits = 16;
   int    hclk_offset_ps = 101;
+  string waiting_rule = "interface";
+  string meeting_expect = "interface";
+  int    meeting_skew = 0;
 
   // clocks, resets and test
   logic          clk = 1'b0;
@@ -214,6 +217,9 @@ module donkey_chk_tb;
     void'($value$plusargs("l2_credits=%d", expect_l2_credits));
     void'($value$plusargs("boq_credits=%d", expect_boq_credits));
     void'($value$plusargs("link_misuse=%s", link_misuse));
+    void'($value$plusargs("waiting_rule=%s", waiting_rule));
+    void'($value$plusargs("meeting_expect=%s", meeting_expect));
+    void'($value$plusargs("meeting_skew=%d", meeting_skew));
     split_tests();
     foreach (test_list[i]) if (test_list[i] == "reset_min") link_at_power_on = 0;
     hclk_offset_ps = 101 + 2 * ((seed * 7919 + 13) % 397);
@@ -2890,6 +2896,452 @@ module donkey_chk_tb;
       check_quiet("reset_config end");
     endtask
 
+    // ------------------------------------------------------------------
+    // records behind a full log
+
+    // faults of the test, each with its run and the clears before it
+    fault_event kept_faults[$];
+    string      kept_labels[$];
+    int         kept_runs[$];
+    int         kept_clears[$];
+    int         record_run = 0;
+    int         record_clears = 0;
+    int         clear_cycle = -1;
+    int         judged_last = -1;
+    logic [8:0] judged_figure;
+
+    task new_run(string what);
+      pulse_rst(20);
+      record_run++;
+      note($sformatf("%s: run %0d after rst_n", what, record_run));
+    endtask
+
+    // A clear by software may let a waiting record in at once, so LOG_CTRL is not read back here.
+    task software_clear();
+      ahb_write(REG_LOG_CTRL, 32'h1);
+      model.clear_log();
+      record_clears++;
+      clear_cycle = cycle;
+    endtask
+
+    // Keep the fault numbered count in this run once it is found.
+    task keep_fault(string label, int count, output int index);
+      int start = cycle;
+      fault_event found;
+      index = -1;
+      while (model.events.size() < count) begin
+        if (cycle - start > 400) begin
+          fail($sformatf("%s not found within 400 cycles", label));
+          return;
+        end
+        @(posedge clk);
+      end
+      found = model.events[count - 1];
+      kept_faults.push_back(found);
+      kept_labels.push_back(label);
+      kept_runs.push_back(record_run);
+      kept_clears.push_back(record_clears);
+      index = kept_faults.size() - 1;
+      note($sformatf("%s found in cycle %0d: kind %0d lane %0d, entry %h", label, found.found_cycle,
+                     found.record.kind, found.record.lane, found.record.seq));
+    endtask
+
+    function int known_record(logic [31:0] words[9]);
+      foreach (kept_faults[i])
+        if (record_fits(words, kept_faults[i].record, kept_faults[i].figure_alt)) return i;
+      return -1;
+    endfunction
+
+    function string record_name(int index, logic [31:0] words[9]);
+      if (index >= 0) return kept_labels[index];
+      return $sformatf("no fault of the test (kind %0d lane %0d, entry %h, release figure %h)", words[0][3:0],
+                       words[0][4], words[0][18:8], words[0][31:23]);
+    endfunction
+
+    task expect_record(string what, int expected, output logic [31:0] words[9], output int found);
+      read_record(words);
+      found = known_record(words);
+      if (found != expected)
+        fail($sformatf("%s: log holds %s, expected %s", what, record_name(found, words), kept_labels[expected]));
+    endtask
+
+    // Return the hclk cycle of the first read that gives LOG_CTRL[0] as 1.
+    task poll_log(string what, output int first_hcycle);
+      logic [31:0] value;
+      int start = hcycle;
+      first_hcycle = -1;
+      while (hcycle - start < 300) begin
+        ahb_read(REG_LOG_CTRL, value);
+        if (value[0]) begin
+          first_hcycle = hcycle;
+          return;
+        end
+        wait_hclk(2);
+      end
+      fail($sformatf("%s: no record within 300 hclk cycles", what));
+    endtask
+
+    task expect_empty(string what, int hcycles);
+      logic [31:0] value;
+      logic [31:0] words[9];
+      int start = hcycle;
+      while (hcycle - start < hcycles) begin
+        ahb_read(REG_LOG_CTRL, value);
+        if (value[0]) begin
+          read_record(words);
+          fail($sformatf("%s: log holds %s, expected no record", what, record_name(known_record(words), words)));
+          return;
+        end
+        wait_hclk(2);
+      end
+    endtask
+
+    // The rule of the interface, section Registers, against the record read before this one. Each test decides
+    // in one direction only, and meant names the conclusion that the round is built for.
+    task judge_record(string what, int index, logic [31:0] words[9], int first_hcycle, string meant);
+      logic [31:0] status;
+      logic [8:0] figure = words[0][31:23];
+      bit since_reset = 0;
+      bit status_fault;
+      bit later_run;
+      bit waited;
+      string verdict;
+      int previous = judged_last;
+      logic [8:0] previous_figure = judged_figure;
+      foreach (kept_runs[i]) if (kept_runs[i] == record_run) since_reset = 1;
+
+      // read STATUS at least 24 hclk cycles after the record appeared
+      while (hcycle < first_hcycle + 24) wait_hclk(1);
+      ahb_read(REG_STATUS, status);
+      if (status[0] !== since_reset)
+        fail($sformatf("%s: STATUS[0] reads %0b %0d hclk cycles after the record appeared, expected %0b", what,
+                       status[0], hcycle - first_hcycle, since_reset));
+      judged_last = index;
+      judged_figure = figure;
+      if (previous < 0) begin
+        note($sformatf("%s: %s is the first record read, with none before it to judge against", what,
+                       kept_labels[index]));
+        return;
+      end
+
+      // apply both tests
+      status_fault = (waiting_rule == "inverted") ? !status[0] : status[0];
+      later_run = figure != previous_figure;
+      waited = !status_fault && clear_cycle > rst_rise_cycle;
+      verdict = "undecidable";
+      if (later_run && waited) verdict = "later run, waited";
+      else if (later_run) verdict = "later run";
+      else if (waited) verdict = "waited";
+      note($sformatf("%s: %s has release figure %h against %h of %s, STATUS[0] %0b, so the rule says %s", what,
+                     kept_labels[index], figure, previous_figure, kept_labels[previous], status[0], verdict));
+      if (verdict != meant)
+        fail($sformatf("%s: the rule says %s for %s, the round is built for %s", what, verdict, kept_labels[index],
+                       meant));
+
+      // check the conclusions against what the bench knows
+      if (later_run && kept_runs[index] <= kept_runs[previous])
+        fail($sformatf("%s: %s was found in run %0d, not after %s of run %0d", what, kept_labels[index],
+                       kept_runs[index], kept_labels[previous], kept_runs[previous]));
+      if (waited && (kept_runs[index] >= record_run || kept_clears[index] >= record_clears))
+        fail($sformatf("%s: %s was found in run %0d after %0d clears, so it did not wait (run %0d, %0d clears)",
+                       what, kept_labels[index], kept_runs[index], kept_clears[index], record_run, record_clears));
+      if (!later_run && !waited && !since_reset)
+        fail($sformatf("%s: undecidable, yet no fault was found since rst_n", what));
+
+      // check that a waiting record follows the record read before it
+      if (waited && !later_run) begin
+        int queue = kind_queue(kept_faults[index].record.kind);
+        if (kept_runs[index] != kept_runs[previous] ||
+            kept_faults[index].found_cycle <= kept_faults[previous].found_cycle)
+          fail($sformatf("%s: %s is not a fault of the run of %s found after it", what, kept_labels[index],
+                         kept_labels[previous]));
+        if (queue == kind_queue(kept_faults[previous].record.kind) &&
+            model.seq_entry(queue, words[0][18:8]) <= model.seq_entry(queue, kept_faults[previous].record.seq))
+          fail($sformatf("%s: entry %h of %s does not come after entry %h of %s", what, words[0][18:8],
+                         kept_labels[index], kept_faults[previous].record.seq, kept_labels[previous]));
+      end
+    endtask
+
+    // A and B in one run, C while B waits, and D after the recovery when fault_after is set
+    task waiting_round(int round, int stores, bit fault_after, string meant_a);
+      string what = $sformatf("round %0d", round);
+      logic [31:0] words[9];
+      logic [31:0] status;
+      int a;
+      int b;
+      int c;
+      int d;
+      int copied;
+      int first;
+      int found;
+
+      // release stores, then find A
+      new_run(what);
+      software_clear();
+      expect_empty({what, " before A"}, 20);
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      add_stores(stores, 1);
+      drain(300, {what, " stores"});
+      add_loads(16);
+      trail_ld_prog[3].addr[7] ^= 1'b1;
+      trail_ld_prog[12].size ^= 2'b10;
+      send_limit[P_TLD] = 10;
+      wait_fault({what, " A"});
+      keep_fault($sformatf("A of round %0d", round), 1, a);
+      poll_log({what, " A"}, copied);
+      expect_record({what, " A in the readable log"}, a, words, found);
+
+      // find B once the log unit is armed again, then C while B waits
+      wait_clk(60);
+      send_limit[P_TLD] = BIG;
+      keep_fault($sformatf("B of round %0d", round), 2, b);
+      drain(200, {what, " B"});
+      inject(Q_BOQ, 10, 48);
+      add_branches(4);
+      keep_fault($sformatf("C of round %0d", round), 3, c);
+      wait_applied({what, " C"});
+      drain(200, {what, " C"});
+      check_quiet({what, " A, B and C"}, 0);
+      ahb_read(REG_STATUS, status);
+      if (!fault || status[0] !== 1'b1 || status[kept_faults[c].record.kind] !== 1'b1)
+        fail($sformatf("%s: fault %0b and STATUS %h after C of kind %0d", what, fault, status,
+                       kept_faults[c].record.kind));
+      expect_record({what, " A while B waits"}, a, words, found);
+
+      // recover, and find D in the new run while B still waits
+      new_run({what, " recovery"});
+      if (fault_after) begin
+        add_loads(8);
+        trail_ld_prog[2].addr[13] ^= 1'b1;
+        wait_fault({what, " D"});
+        keep_fault($sformatf("D of round %0d", round), 1, d);
+        drain(200, {what, " D"});
+        wait_clk(40);
+      end
+
+      // read A, clear the log and read B
+      expect_record({what, " A after the recovery"}, a, words, found);
+      if (found >= 0) judge_record({what, " A"}, found, words, copied, meant_a);
+      software_clear();
+      poll_log({what, " B after the clear"}, first);
+      if (first >= 0) begin
+        expect_record({what, " B after the clear"}, b, words, found);
+        if (found >= 0 && fault_after) judge_record({what, " B"}, found, words, first, "undecidable");
+        if (found >= 0 && !fault_after) judge_record({what, " B"}, found, words, first, "waited");
+      end
+
+      // check that C and D never reach the log
+      software_clear();
+      expect_empty({what, " after B"}, 200);
+    endtask
+
+    // Log one fault found after the clear of a new run.
+    task new_record_round(int round, int stores, string meant);
+      string what = $sformatf("round %0d", round);
+      logic [31:0] words[9];
+      int e;
+      int first;
+      int found;
+      new_run(what);
+      software_clear();
+      expect_empty({what, " before E"}, 20);
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      add_stores(stores, 1);
+      drain(300, {what, " stores"});
+      add_loads(10);
+      trail_ld_prog[5].addr[21] ^= 1'b1;
+      wait_fault({what, " E"});
+      keep_fault($sformatf("E of round %0d", round), 1, e);
+      drain(200, {what, " E"});
+      poll_log({what, " E"}, first);
+      if (first < 0) return;
+      expect_record({what, " E"}, e, words, found);
+      if (found >= 0) judge_record({what, " E"}, found, words, first, meant);
+    endtask
+
+    // Rounds 1 and 2 keep B waiting behind A over the recovery, with STATUS[0] at 0 and at 1 when B is read.
+    // Rounds 3 and 4 log a new fault after the clear, with a release figure other than the last one and the same.
+    task test_waiting_record();
+      note("records behind a full log, judged by the rule of the interface");
+      waiting_round(1, 20, 0, "");
+      waiting_round(2, 26, 1, "later run");
+      new_record_round(3, 12, "later run");
+      new_record_round(4, 12, "undecidable");
+      new_run("waiting_record end");
+      software_clear();
+      expect_empty("waiting_record end", 60);
+      check_quiet("waiting_record end");
+    endtask
+
+    // ------------------------------------------------------------------
+    // a store fault and a north fault at the log together
+
+    int meeting_count[4] = '{default: 0};
+    int meeting_lead = -1;
+
+    function string offset_name(int offset);
+      if (offset < 0) return $sformatf("d-%0d", -offset);
+      if (offset > 0) return $sformatf("d+%0d", offset);
+      return "d";
+    endfunction
+
+    // Let stores 0 and 1 and loads 0 to 3 go first. Then present the mismatched store on store_lane and the loads
+    // up to north_lane, the last of them mismatched when north is set.
+    task meeting_run(string what, int store_lane, int north_lane, bit north, int lead, int offset,
+                     output int store_cycle, output int load_cycle);
+      int store = 2 + store_lane;
+      int load = 4 + north_lane;
+      int start;
+      pulse_rst(16);
+      ahb_write(REG_LOG_CTRL, 32'h1);
+      model.clear_log();
+      full_rate();
+      min_lead[P_TLD] = NO_GATE;
+      min_lead[P_TST] = NO_GATE;
+      add_stores(6, 1);
+      add_loads(8);
+      trail_st_prog[store].addr[5] ^= 1'b1;
+      if (north) trail_ld_prog[load].addr[9] ^= 1'b1;
+      send_limit[P_TST] = 2;
+      send_limit[P_TLD] = 4;
+      drain(200, {what, " lead-in"});
+      wait_clk(4);
+
+      // present both in their planned cycles
+      start = cycle;
+      store_cycle = start + 12;
+      load_cycle = store_cycle + lead + offset - 5 + meeting_skew;
+      while (cycle < max2(store_cycle, load_cycle)) begin
+        if (cycle == store_cycle - 1) send_limit[P_TST] = store + 1;
+        if (cycle == load_cycle - 1) send_limit[P_TLD] = load + 1;
+        @(posedge clk);
+      end
+      if (model.stores[store].trail_cycle != store_cycle)
+        fail($sformatf("%s: store %0d presented in cycle %0d, meant for cycle %0d", what, store,
+                       model.stores[store].trail_cycle, store_cycle));
+      if (model.loads[load].trail_cycle != load_cycle)
+        fail($sformatf("%s: load request %0d presented in cycle %0d, meant for cycle %0d", what, load,
+                       model.loads[load].trail_cycle, load_cycle));
+      wait_fault(what);
+    endtask
+
+    // The store fault alone gives its finding cycle d, since fault rises 4 cycles after it. The north fault is
+    // found when its trail_lv_valid is high, and fault rises 3 cycles after that.
+    task band_meeting(int offset, int store_lane, int north_lane);
+      string what = $sformatf("store fault on lane %0d, load fault on lane %0d at %s", store_lane, north_lane,
+                              offset_name(offset));
+      logic [31:0] words[9];
+      logic [31:0] status;
+      int store_cycle;
+      int load_cycle;
+      int lead;
+      int found;
+      int north_found;
+      int rise;
+      fault_event south_fault;
+      fault_event north_fault;
+      bit south_logged;
+      bit north_logged;
+      bit made = 1;
+      string allowed;
+      string logged;
+
+      // time the store fault alone
+      meeting_run({what, ", store fault alone"}, store_lane, north_lane, 0, 1, offset, store_cycle, load_cycle);
+      found = model.fault_rise_cycle - 4;
+      lead = found - store_cycle;
+      note($sformatf("%s: fault rose in cycle %0d for the store fault alone, found in cycle %0d, %0d after its store",
+                     what, model.fault_rise_cycle, found, lead));
+      if (meeting_lead < 0) meeting_lead = lead;
+      if (lead != meeting_lead)
+        fail($sformatf("%s: store fault found %0d cycles after its store, %0d in the first meeting", what, lead,
+                       meeting_lead));
+      drain(200, {what, " store fault alone"});
+
+      // make both faults
+      meeting_run(what, store_lane, north_lane, 1, lead, offset, store_cycle, load_cycle);
+      drain(200, what);
+      wait_clk(10);
+      found = store_cycle + lead;
+      rise = model.fault_rise_cycle;
+      south_fault = null;
+      north_fault = null;
+      foreach (model.events[i]) begin
+        if (model.events[i].source == SRC_SOUTH && south_fault == null) south_fault = model.events[i];
+        if (model.events[i].source == SRC_LVQ && north_fault == null) north_fault = model.events[i];
+      end
+      if (south_fault == null || north_fault == null) begin
+        fail($sformatf("%s: %0d faults found, expected a store fault and a load fault", what, model.events.size()));
+        return;
+      end
+      north_found = north_fault.found_cycle;
+      note($sformatf("%s: store fault found in cycle %0d, load fault in cycle %0d, fault rose in cycle %0d", what,
+                     found, north_found, rise));
+
+      // check the offset of the meeting
+      if (north_found - found != offset) begin
+        fail($sformatf("%s: made at %s, meant for %s", what, offset_name(north_found - found), offset_name(offset)));
+        made = 0;
+      end
+      if (rise != min2(found + 4, north_found + 3)) begin
+        fail($sformatf("%s: fault rose in cycle %0d, expected %0d for faults found in cycles %0d and %0d", what, rise,
+                       min2(found + 4, north_found + 3), found, north_found));
+        made = 0;
+      end
+
+      // check the record, either fault where the order is free and otherwise the first found
+      case (offset)
+        -1: allowed = "load";
+        2: allowed = "store";
+        default: allowed = "either";
+      endcase
+      if (meeting_expect == "other" && offset == -1) allowed = "store";
+      if (meeting_expect == "other" && offset == 2) allowed = "load";
+      wait_log(what);
+      read_record(words);
+      south_logged = record_fits(words, south_fault.record, south_fault.figure_alt);
+      north_logged = record_fits(words, north_fault.record, north_fault.figure_alt);
+      logged = "store";
+      if (north_logged) logged = "load";
+      if (!south_logged && !north_logged)
+        fail($sformatf("%s: log holds kind %0d lane %0d, entry %h, release figure %h, the record of neither fault",
+                       what, words[0][3:0], words[0][4], words[0][18:8], words[0][31:23]));
+      else if ((allowed == "load" && !north_logged) || (allowed == "store" && !south_logged))
+        fail($sformatf("%s: log holds the %s fault, expected the %s fault", what, logged, allowed));
+      else if (allowed == "either")
+        note($sformatf("%s: log holds the %s fault, either allowed", what, logged));
+      else
+        note($sformatf("%s: log holds the %s fault, the first found", what, logged));
+
+      // check both kinds
+      wait_clk(40);
+      ahb_read(REG_STATUS, status);
+      if (status[0] !== 1'b1 || status[KIND_STORE_MISMATCH] !== 1'b1 || status[KIND_LOAD_MISMATCH] !== 1'b1)
+        fail($sformatf("%s: STATUS %h, expected fault and kinds %0d and %0d", what, status, KIND_STORE_MISMATCH,
+                       KIND_LOAD_MISMATCH));
+      check_quiet(what, 0);
+      if (made) meeting_count[offset + 1]++;
+    endtask
+
+    task test_band_meeting();
+      int offsets[4] = '{-1, 0, 1, 2};
+      note("store faults meeting load faults at the log, at d-1 to d+2");
+      for (int lanes = 0; lanes < 4; lanes++)
+        foreach (offsets[k]) band_meeting(offsets[k], lanes % 2, lanes / 2);
+      $display("band_meeting: meetings made at d-1: %0d, d: %0d, d+1: %0d, d+2: %0d", meeting_count[0],
+               meeting_count[1], meeting_count[2], meeting_count[3]);
+      foreach (meeting_count[k])
+        if (meeting_count[k] == 0) fail($sformatf("band_meeting: no meeting made at %s", offset_name(k - 1)));
+      pulse_rst(16);
+      ahb_write(REG_LOG_CTRL, 32'h1);
+      model.clear_log();
+      check_quiet("band_meeting end");
+    endtask
+
     // defaults again before the next test of a run
     task next_test();
       junk_lanes = 0;
@@ -2950,6 +3402,8 @@ module donkey_chk_tb;
         "link_reset":   sequences.test_link_reset();
         "reset_config": sequences.test_reset_config();
         "inject_poll":  sequences.test_inject_poll();
+        "waiting_record": sequences.test_waiting_record();
+        "band_meeting": sequences.test_band_meeting();
         default:        fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end

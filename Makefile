@@ -149,7 +149,7 @@ pins:
 	python3 scripts/make_pins.py
 
 -include mk/checks.mk mk/sim_checks.mk mk/layout_checks.mk mk/views.mk mk/latency.mk mk/correlation.mk mk/eco_trial.mk \
-  mk/ready_reset.mk
+  mk/ready_reset.mk mk/log_meeting.mk
 -include model/murphi/model.mk
 
 # layout picture for the README, by unit with the pins

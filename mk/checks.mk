@@ -6,7 +6,7 @@ CI_OUT := build/ci
 .PHONY: ci ci-function ci-early tag-check banks-check signoff-early
 
 # Run the landing checks: function with coverage, the flow through global placement, early sign-off, floorplan targets,
-# the tag check and the readies after rst_n falls
+# the tag check, the readies after rst_n falls and the error log's meeting cases
 ci:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: sign-off function checks and the flow run side by side"
@@ -18,6 +18,7 @@ ci:
 	  test $$function_status -eq 0 -a $$place_status -eq 0
 	@$(MAKE) --no-print-directory tag-check
 	@$(MAKE) --no-print-directory ready-reset ready-reset-fails
+	@$(MAKE) --no-print-directory log-meeting log-meeting-fails
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
@@ -49,7 +50,7 @@ GRADE_PERIODS = $(foreach grade,$(SIGNOFF_GRADES),$(grade):$(CLK_PERIOD_$(grade)
 SIGNOFF_DIR := build/signoff
 OWN_OUT := build/signoff/own
 OWN_CHECKS := scan-sim reset-x bus-plan-check cell-targets clock-slew check-views spare-check
-OWN_FAILS := $(OWN_CHECKS:%=%-fails) latency-fails
+OWN_FAILS := $(OWN_CHECKS:%=%-fails) latency-fails log-meeting-fails
 
 .PHONY: signoff signoff-command own-checks
 

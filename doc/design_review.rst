@@ -177,12 +177,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A fault B waited behind a full log that the documents said was not logged. Fault A is logged and copied into the readable log, and the log unit is armed again about 10 cycles after the copy while the readable log still holds A. Fault B, found before recovery's ``rst_n``, is captured and waits. Software reads A after the reset and clears the log, and B appears, although it was found before the clear. The interface said that a fault while the readable log is full is not logged, and the specification that the log holds the first fault after it was last cleared, while the specification's handshake paragraph, the log unit and the bench keep B waiting.
      - minor
      - No RTL change. The interface's table of meetings and the specification's first error-log sentence say that one record waits behind a full readable log and reaches it after the clear, and that faults found while it waits are not logged. The interface gives software's rule: every fault found between two ``rst_n`` carries one release figure, so a figure other than A's means a fault of a later run, and ``STATUS[0]`` read as 0 at least 24 ``hclk`` cycles after the record appeared means a fault found before the last ``rst_n``. With A's figure and ``STATUS[0]`` set, the fields cannot tell a waiting record from a new one.
-     - ``regs`` (record behind a full log: ten rounds of a load fault after ``rst_n`` while the readable log still holds the last record, with the clear 0 to 9 ``hclk`` cycles after ``fault`` rises, and the waiting record read after the clear). No case finds B in A's run, checks that a fault behind a waiting record is not logged, or applies the software rule.
+     - ``regs`` (record behind a full log: ten rounds of a load fault after ``rst_n`` while the readable log still holds the last record, with the clear 0 to 9 ``hclk`` cycles after ``fault`` rises, and the waiting record read after the clear). ``waiting_record`` finds B in A's run before recovery's ``rst_n``, keeps it waiting behind A over the reset and reads it after the clear. A third fault found while B waits is not logged, and ``fault`` stays high with its kind's bit set. The software rule is applied to every record read after a clear, and its conclusion is checked against the run and clear in which the bench found the fault. The rounds decide waited with ``STATUS[0]`` at 0 and a later run by the release figure, and end undecidable with A's figure and ``STATUS[0]`` at 1. ``make log-meeting-fails`` shows the case failing on a log unit that drops a waiting record at ``rst_n``, on one that logs a fault over a waiting record, and with the rule's ``STATUS`` test inverted.
    * - R34
      - A store mismatch found in cycle d reaches the log unit in d+1, in the same cycle as an LVQ address mismatch found in d+1. The specification said that a south fault is logged before a north one that reaches the log in the same cycle (the fix of R22), but the log unit takes the north fault, whose copies are at hand: it takes a south fault only when no north event is there. The interface leaves this order free.
      - minor
      - No RTL change. The specification now takes a north fault before a south one that reaches the log unit in the same cycle: a north fault found in cycle d or d+1 is logged before a store fault found in d, and one found in d+2 or later after it. The interface is unchanged.
-     - ``faults``, ``store_faults``: the bench checks each record against every record that the model allows, and the model (``logged_before`` in ``model/donkey_chk_ref.sv``) lets either fault come first when a north fault is found in the store fault's cycle or the next. No case of either test makes a store fault and a north fault meet in those cycles, so the order itself is not exercised.
+     - ``faults``, ``store_faults``: the bench checks each record against every record that the model allows, and the model (``logged_before`` in ``model/donkey_chk_ref.sv``) lets either fault come first when a north fault is found in the store fault's cycle or the next. ``band_meeting`` makes a store mismatch found in cycle d meet a load address mismatch found in d-1, d, d+1 and d+2, on each pair of lanes. It takes d from the rise of ``fault`` with the store fault alone, checks that each meeting was made at its offset, and checks the record against the faults that the interface allows there and both kinds' status bits. ``make log-meeting-fails`` shows it failing with the other fault expected at d-1 and d+2, and with every load fault one cycle late.
    * - R35
      - ``rst_n`` falls just after an edge. The reset synchronizer's two stages and the readies' synchronous reset keep the leading readies and ``trail_st_ready`` high in the cycle of the fall and the next two, and ``trail_ld_ready``, one station further north, in one cycle more, so a core may present a transfer that registers then clear. The interface said that every ready is low while ``rst_n`` is low. The bench checks the readies only from 6 cycles after the fall, so it did not tell.
      - minor

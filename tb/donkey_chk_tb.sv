@@ -3062,6 +3062,18 @@ module donkey_chk_tb;
       end
     endtask
 
+    // Start a run with the log cleared and the given number of stores released.
+    task round_start(string what, int stores);
+      new_run(what);
+      software_clear();
+      expect_empty({what, " before its first fault"}, 20);
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      add_stores(stores, 1);
+      drain(300, {what, " stores"});
+    endtask
+
     // A and B in one run, C while B waits, and D after the recovery when fault_after is set
     task waiting_round(int round, int stores, bit fault_after, string meant_a);
       string what = $sformatf("round %0d", round);
@@ -3076,14 +3088,7 @@ module donkey_chk_tb;
       int found;
 
       // release stores, then find A
-      new_run(what);
-      software_clear();
-      expect_empty({what, " before A"}, 20);
-      full_rate();
-      min_lead[P_TLD] = 4;
-      min_lead[P_TST] = 6;
-      add_stores(stores, 1);
-      drain(300, {what, " stores"});
+      round_start(what, stores);
       add_loads(16);
       trail_ld_prog[3].addr[7] ^= 1'b1;
       trail_ld_prog[12].size ^= 2'b10;
@@ -3144,14 +3149,7 @@ module donkey_chk_tb;
       int e;
       int first;
       int found;
-      new_run(what);
-      software_clear();
-      expect_empty({what, " before E"}, 20);
-      full_rate();
-      min_lead[P_TLD] = 4;
-      min_lead[P_TST] = 6;
-      add_stores(stores, 1);
-      drain(300, {what, " stores"});
+      round_start(what, stores);
       add_loads(10);
       trail_ld_prog[5].addr[21] ^= 1'b1;
       wait_fault({what, " E"});

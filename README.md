@@ -62,7 +62,7 @@ Known weaknesses, not sign-off misses:
 - The repair stage on the routed design still adds no cell. The trial ECO shows how nets can be routed on the routed database with the other wires held, but the flow does not use it.
 - The trial ECO's router does not check corner and end-of-line rules against the held wires, so the trial checks them itself and chooses again where they fail. Its scan shift simulation and the own layout checks were not run on the trial's netlist.
 - The `ready_reset` test runs on the RTL only, with zero delays and at the default parameters. A fall of `rst_n` inside the first synchronizer stage's setup and hold window can add a cycle, which the interface states but no test shows.
-- The bench's `regs` case keeps a fault record waiting behind a full log (review case R33), but no case finds the waiting fault in the first fault's own run, checks that a third fault is then not logged, or applies the interface's rule for telling a waiting record from a new one. No case of `faults` or `store_faults` makes a store fault and a north fault reach the log in one cycle, so the order of review case R34 is not exercised.
+- The bench's `waiting_record` case (review case R33) finds the waiting fault 60 cycles or more after the first record reached the readable log, so it does not show where the unit is armed again, about 10 `clk` cycles after the copy. `band_meeting` (review case R34) meets a store mismatch with a load address mismatch only. Where the load fault comes first (at d-1 and d), no port shows the store fault's cycle, so the bench takes it from a run of the store fault alone with the same timing.
 - One control mutant (the acknowledge term of the configuration start) survives and cannot be told apart at the stated clocks (specification, section *Crossings*).
 - The macro timing rests on a typical-only view, so every figure on a path through a macro is an estimate.
 
@@ -72,12 +72,13 @@ You need the installed tools: `signoff` (the sign-off command, which judges what
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its checks, early sign-off of both grades on the placed database, the floorplan targets, the tag check and the readies after `rst_n` falls |
+| `make ci` (run by `.ci/run`) | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its checks, early sign-off of both grades on the placed database, the floorplan targets, the tag check, the readies after `rst_n` falls and the error log's meeting cases |
 | `make synth`, `floorplan`, `gpl`, `resize`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` |
 | `make views`, `make handoff`, `make check-views` | the abstract, netlists, SPEF, one Liberty model per corner and the assembly SDCs of both grades; the hand-off folder with the GDS, pin orders, bus plan and integration notes; the check of the views against each other |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off folder, then `signoff run` in full with the block's configuration (`signoff/donkey_chk.toml`, 1.0 GHz) and the grade's (`signoff/donkey_chk_1050.toml`, 1.05 GHz) on that one build, and the project's own checks |
 | `make picture`, `make pin-table`, `make port-table`, `make spare-table` | the layout picture above, and the pin, port timing (one for each grade) and spare cluster tables of the integration notes |
 | `make ready-reset`, `make ready-reset-fails` | the readies and output valids after `rst_n` falls, at 13 phases of the `clk` cycle, and three bad inputs on which that test must fail |
+| `make log-meeting`, `make log-meeting-fails` | the bench's `waiting_record` and `band_meeting` cases on the RTL, and five bad inputs on which they must fail: two copies of the log unit and three bench inputs |
 | `make spare-check` | the check of every spare cell on the final database against its plan (also run by `make signoff`) |
 | `make eco-trial`, `make eco-trial-signoff` | the trial metal-only ECO on the routed release (`build/eco_trial/`) and its sign-off with `signoff/donkey_chk_eco.toml`, outside `make signoff`; its record is release 1.3's, and it was not run on release 1.4 |
 | `make net-correlation` | the global-route estimate against sign-off's extraction, net by net on the worst 50 setup paths at SS |

@@ -146,7 +146,10 @@ foreach {figure slack margin_ps path_delay corner} [list \
   }
   lappend notes [format "%s reached %.1f ps, under its margin of %d ps" $figure $slack $margin_ps]
   puts "eco: [lindex $notes end], held by this path:"
-  report_checks -path_delay $path_delay -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  set worst [lindex [find_timing_paths -path_delay $path_delay -scenes [sta::find_scene $corner] -sort_by_slack \
+    -group_path_count 1] 0]
+  report_checks -path_delay $path_delay -corner $corner -to [get_property $worst endpoint] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
 }
 set final_slews [sta::max_slew_violation_count]
 if {$final_slews} {

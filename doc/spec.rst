@@ -524,3 +524,5 @@ The port delays are absolute times, so every ``clk`` port path loses the full 48
 Those sessions have an ideal driver and no load at the pins, and sign-off's 10 fF on the north outputs costs about 17 ps, so the north edge is about as tight as the core paths. The port registers must sit within 47.6 ps (5% of 952 ps) of the mean arrival.
 
 The core paths that lose the 48 ps first are the SCB release loop, the read port's SEC-DED decode and the north port paths. The loop's registers are fenced together (section *Floorplan*). After timing repair at placement and after the clock tree, the cells of every path within 40 ps of the setup margin take their fastest threshold-voltage flavour, which keeps each cell's outline. The flow holds the SLVT share under 20%, well inside the 32% allowed, so that the swap stage on the routed design keeps room. Hold is repaired with delay cells at both corners as before, and the delay cells' long nets are repaired at global routing against the 40% slew margin of the wide nets, because a delay cell drives weakly.
+
+The swap stage on the routed design times the extracted wires and keeps every wire and every cell in place. It stops only when setup at SS keeps 25 ps, hold at SS and FF keeps 5 ps and no pin is over its slew limit. Otherwise it swaps flavours towards those margins, and keeps the swaps only where they gained, first on slack below zero and then on slack below the margins. A margin that it cannot reach is printed with the path that holds it, and the flow goes on, because the margins are the flow's and sign-off holds the specification's limits.

@@ -313,3 +313,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,002
      - release 1.4
+   * - 034
+     - swap stage to GDS and sign-off of both grades, on run 031's routed design
+     - +56.2 (+25.1 at 952 ps)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,002
+     - the swap stage held to its margins: 27 swaps, SIGNOFF PASS at both grades

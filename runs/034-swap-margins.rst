@@ -43,7 +43,7 @@ Fifteen cells on the worst setup paths at SS took the SLVT flavour, and twelve c
      - 161.2 mW
      - 161.2 mW
 
-Setup at 1.0 GHz did not move, because the worst path at that period is on ``hclk``, whose period is the same in both grades, and not the SCB loop, which has +58 ps there.
+Setup at 1.0 GHz did not move, because the worst path at that period runs from the AHB-Lite input ``haddr[4]`` to ``u_regs.hrdata[4]`` on ``hclk``, whose period is the same in both grades. The SCB loop follows at +73.1 ps. At 952 ps the loop holds the worst three paths, from +25.1 ps.
 
 The stage's report of a margin that it cannot reach was tried on the same routed database in a scratch clone, with the margins raised to 60 and 30 ps and the swaps forced to be dropped, an edit that was not committed. The stage swapped 1,694 cells, went back to the routed masters and parasitics, printed each figure with the one worst path behind it, and ended without error::
 

@@ -11,7 +11,7 @@ donkey_chk,core_area_um2,20404.5
 donkey_chk,die_area_um2,22078.1
 donkey_chk,excepted_endpoints,1664
 donkey_chk,exceptions,12
-donkey_chk,hold_slack_ns,0.002172
+donkey_chk,hold_slack_ns,0.00504
 donkey_chk,max_delays_ns,1
 donkey_chk,period_ns,1
 donkey_chk,power_mw,161.156
@@ -31,11 +31,11 @@ donkey_chk_1050,core_area_um2,20404.5
 donkey_chk_1050,die_area_um2,22078.1
 donkey_chk_1050,excepted_endpoints,1664
 donkey_chk_1050,exceptions,12
-donkey_chk_1050,hold_slack_ns,0.002172
+donkey_chk_1050,hold_slack_ns,0.00504
 donkey_chk_1050,max_delays_ns,0.952
 donkey_chk_1050,period_ns,0.952
-donkey_chk_1050,power_mw,167.503
-donkey_chk_1050,setup_slack_ns,0.010423
+donkey_chk_1050,power_mw,167.504
+donkey_chk_1050,setup_slack_ns,0.02509
 donkey_chk_1050,synth_cells,47520
 donkey_chk_1050,timed_endpoints,35780
 donkey_chk_1050,wire_length_um,650254

@@ -322,3 +322,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,002
      - the swap stage held to its margins: 27 swaps, SIGNOFF PASS at both grades
+   * - 035
+     - sign-off of both grades, clean checkout
+     - +56.2 (+25.1 at 952 ps)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,002
+     - SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing

@@ -331,3 +331,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,002
      - SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing
+   * - 036
+     - signoff run --release of both grades on run 035's build
+     - +56.2 (+25.1 at 952 ps)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,002
+     - release 1.5

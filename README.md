@@ -6,7 +6,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 ![layout by unit, with the pins by edge](runs/images/layout.png)
 
-The design is signed off as release 1.4, at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps. Run 031, one `make signoff` from a clean checkout of commit 143da1e beside the locked limits, gives SIGNOFF PASS with the block's configuration (28 checks passed, the lock check among them), and every one of the project's own checks passes. Its grade sign-off failed only power and IR drop, because the grade's configuration did not pass the bench the grade's period. Commit 16e165f passes it, which changes no input of the build, and the grade's sign-off on run 031's build (run 032) gives SIGNOFF PASS. The `--release` runs of both configurations on that build (run 033) give SIGNOFF PASS, with the lock and the record checked. Release 1.4 keeps the RTL, the synthesized netlist, the bank count, the outline, the pin orders and the spare clusters of 1.3. It fences the 45 registers of the SCB release loop together and swaps the cells of near-critical paths to SLVT at placement and after the tree. The trial metal-only ECO of 1.3 (runs 025 and 028) is 1.3's record and was not run again. The commits after 143da1e change only records, documents, the grade's power workload and the swap stage's stop test, which was changed and taken back (section *What is closed and open*); none changes a flow stage or its inputs.
+The design is signed off as release 1.5, at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps. Run 035, one `make signoff` from a clean checkout of commit 68c8c42 beside the locked limits, gives SIGNOFF PASS with the block's configuration and with the grade's, and every one of the project's own checks passes. The `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS, with the lock and the record checked, and the hand-off folder was rebuilt from commit 48b3160. Release 1.5 keeps the RTL, the synthesized netlist, the bank count, the outline, the pin orders, the fences and the spare clusters of 1.4. Its swap stage on the routed design now repairs up to its margins of 25 ps of setup and 5 ps of hold, which took 27 threshold-voltage swaps, and the bench gains the error log's meeting cases (`waiting_record` and `band_meeting`, review cases R33 and R34). The trial metal-only ECO of 1.3 (runs 025 and 028) is 1.3's record and was not run again. The commits after 68c8c42 change only records and documents.
 
 ## Releases
 
@@ -17,52 +17,52 @@ The design is signed off as release 1.4, at 1.0 GHz and in its 1.05 GHz speed gr
 | 1.2 | cc43501 | 021, 022 | SIGNOFF PASS, every own check passing | gate copies across the column, wide and long nets repaired to a margin, crossing clock nets on the root rule |
 | 1.3 | 203c524 | 026, 027 | SIGNOFF PASS, every own check passing | 30 spare clusters in the base layers, the swap stage repairing to 25 ps of setup, clock-wire repeaters of BUFx12f, and a trial metal-only ECO (not released) |
 | 1.4 | 143da1e (layout), 16e165f (grade configuration) | 031, 032, 033 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the 1.05 GHz grade from the same layout, built at 952 ps; the SCB release loop's registers fenced together, near-critical paths swapped to SLVT, delay cells' long nets repaired to the wide margin |
+| 1.5 | 68c8c42 | 035, 036 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the swap stage on the routed design held to its margins (27 swaps, hold at FF from +2.2 to +5.0 ps); the error log's meeting cases in the bench |
 
 ## Targets
 
-Figures come from run 031, as measured by `signoff run` and the project's own checks on the final database, with the grade's power and IR drop from run 032 on the same build. Figures that rest on the macros' typical-only timing view are estimates. Release 1.3's figures (run 026, 1.0 GHz) are in parentheses.
+Figures come from run 035, as measured by `signoff run` and the project's own checks on the final database. Figures that rest on the macros' typical-only timing view are estimates. Release 1.4's figures (runs 031 and 032) are in parentheses.
 
 | Target | Specification | 1.0 GHz | 1.05 GHz | Run |
 |---|---|---|---|---|
-| Main clock | 1.0 GHz, or 1.05 GHz in the grade, at SS with 5% OCV and 30 ps uncertainty | setup slack +56.2 ps at SS, +220.8 at TT, +273.4 at FF (+25.2, +140.9, +188.7) | +10.4 ps at SS, +172.8 at TT, +225.4 at FF | 031 |
-| Hold | SS and FF, 8 ps uncertainty | +18.9 ps at SS, +2.2 ps at FF (+15.4, +5.5) | as at 1.0 GHz | 031 |
-| Scan shift at 100 MHz | both modes timed | setup +560.5 ps at SS (+603.9), hold as in the functional mode | +512.5 ps at SS | 031 |
-| Load latency | at most 6 cycles | 5 cycles in the bench; the bench's bound holds in gate simulation of the final netlist | as at 1.0 GHz | 031 |
-| Store latency | at most 4 cycles | 3 cycles in the bench; the bound holds in gate simulation of the final netlist | as at 1.0 GHz | 031 |
-| Throughput | 2 loads, 2 outcomes, 2 stores a cycle | 2.0, 2.0, 2.0 | as at 1.0 GHz | 031 |
-| Starting utilization | 52% | 52.01% (synthesized, spares not counted); final 61.90% with the spares and taps (61.77%); core 63.936 x 319.140 um, die 68.256 x 323.460 um | one layout | 031 |
-| SLVT share | at most 32% of cells | 6.03%, 3,494 of 57,972 cells (1.70%, 989 of 58,069) | one layout | 031 |
-| Power at TT, workload activity | none stated | 161.2 mW (161.1) | 167.5 mW | 031, 032 |
-| Static IR drop | 3% per rail, 2 mW a macro | 1.46% (estimate; 1.46%) | 1.51% (estimate) | 031, 032 |
-| Clock-pin slew | 60 ps at TT; the SDC's 60 ps at SS | 30.1 ps at TT, worst register (34.8); every tree pin at SS within 60 ps, worst 51.6 ps on `clk` and 54.1 ps on `hclk` (57.7, 53.8; own check, for each grade) | as at 1.0 GHz | 031 |
-| Data slew | 320 ps (Liberty and SDC) | no pin over; worst 298.1 ps at SS (290.8) | as at 1.0 GHz | 031 |
-| Port registers about the mean arrival | within 5% of the period: 50 ps, 47.6 ps in the grade | 36.5 ps on `clk` (37.3) | 36.5 ps, within 47.6 | 031 |
-| Macro clock lead | 50 ps ahead of the mean, within 30 ps | every macro within 4.0 ps of the 50 ps aim at the clock stage (1.2) | one layout | 031 |
-| Bus plan | register count on each bus as planned | all 15 buses match | one layout | 031 |
-| Cells | about 47,000 | 47,520 synthesized, 43,595 logic cells, as in 1.3; 57,972 placed (58,069), of which 450 spares in 30 clusters, untouched; 3,302 hold cells (3,556) | one layout | 031 |
-| Coverage | 90% of lines and branches | 99.6% and 98.8% | as at 1.0 GHz | 031 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | as at 1.0 GHz | 031 |
-| DRC, LVS | no class beyond a stock block; clean | 0 markers beyond a stock block; LVS passes | as at 1.0 GHz | 031 |
+| Main clock | 1.0 GHz, or 1.05 GHz in the grade, at SS with 5% OCV and 30 ps uncertainty | setup slack +56.2 ps at SS, +220.8 at TT, +273.4 at FF (+56.2, +220.8, +273.4) | +25.1 ps at SS, +172.8 at TT, +225.4 at FF (+10.4, +172.8, +225.4) | 035 |
+| Hold | SS and FF, 8 ps uncertainty | +18.9 ps at SS, +12.7 at TT, +5.0 at FF (+18.9, +12.7, +2.2) | as at 1.0 GHz | 035 |
+| Scan shift at 100 MHz | both modes timed | setup +560.5 ps at SS (+560.5), hold as in the functional mode | +512.5 ps at SS (+512.5) | 035 |
+| Load latency | at most 6 cycles | 5 cycles in the bench; the bench's bound holds in gate simulation of the final netlist (5) | as at 1.0 GHz | 035 |
+| Store latency | at most 4 cycles | 3 cycles in the bench; the bound holds in gate simulation of the final netlist (3) | as at 1.0 GHz | 035 |
+| Throughput | 2 loads, 2 outcomes, 2 stores a cycle | 2.0, 2.0, 2.0 (2.0, 2.0, 2.0) | as at 1.0 GHz | 035 |
+| Starting utilization | 52% | 52.01% (synthesized, spares not counted); final 61.90% with the spares and taps (61.90%); core 63.936 x 319.140 um, die 68.256 x 323.460 um | one layout | 035 |
+| SLVT share | at most 32% of cells | 6.05%, 3,509 of 57,972 cells (6.03%, 3,494) | one layout | 035 |
+| Power at TT, workload activity | none stated | 161.2 mW (161.2) | 167.5 mW (167.5) | 035 |
+| Static IR drop | 3% per rail, 2 mW a macro | 1.46% (estimate; 1.46%) | 1.51% (estimate; 1.51%) | 035 |
+| Clock-pin slew | 60 ps at TT; the SDC's 60 ps at SS | 30.1 ps at TT, worst register (30.1); every tree pin at SS within 60 ps, worst 51.6 ps on `clk` and 54.1 ps on `hclk` (51.6, 54.1; own check, for each grade) | as at 1.0 GHz | 035 |
+| Data slew | 320 ps (Liberty and SDC) | no pin over; worst 298.1 ps at SS (298.1) | as at 1.0 GHz | 035 |
+| Port registers about the mean arrival | within 5% of the period: 50 ps, 47.6 ps in the grade | 36.5 ps on `clk` (36.5) | 36.5 ps, within 47.6 (36.5) | 035 |
+| Macro clock lead | 50 ps ahead of the mean, within 30 ps | every macro within 4.0 ps of the 50 ps aim at the clock stage (4.0) | one layout | 035 |
+| Bus plan | register count on each bus as planned | all 15 buses match | one layout | 035 |
+| Cells | about 47,000 | 47,520 synthesized, 43,595 logic cells, as in 1.4; 57,972 placed (57,972), of which 450 spares in 30 clusters, untouched; 3,302 hold cells (3,302) | one layout | 035 |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% (99.6%, 98.8%) | as at 1.0 GHz | 035 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (100%, 95%) | as at 1.0 GHz | 035 |
+| DRC, LVS | no class beyond a stock block; clean | 0 markers beyond a stock block; LVS passes | as at 1.0 GHz | 035 |
 
 The correlation of the global-route estimate with sign-off's extraction, measured net by net on the worst 50 setup paths at SS of the final database (`make net-correlation`), reads the estimate 33.5 ps high on average in release 1.3 (standard deviation 10.3 ps, -4.2 to +46.2 ps), against 30.1 ps in release 1.2. Nets of 20 loads or more and nets over 100 um carry 63 to 92% of the gap, and nets that cross the macro column almost none. The cause is in the routed wires, not in the layer values: sign-off's extraction lumps the coupling of a long straight run at its far end, and a routed tree to many loads has about 2.5 times the vias of its guide. A refit of the layer RC on release 1.2 moved the gap by 4 ps, so the estimate and its margins (50 ps of setup, 40% of slew) stay as they are. The figure of +49.4 ps that release 1.2's global routing printed was read from stale delays; read afresh it is +33.9 ps.
 
 ## What is closed and open
 
-Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with one change from a failing test (`INJECT` bit 31, run 010) and none for the grade; the self-checking bench, locked for release 1.4, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`).
+Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with one change from a failing test (`INJECT` bit 31, run 010) and none for the grade; the self-checking bench, with the error log's meeting cases of release 1.5, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`).
 
 Open: nothing in `tb/pending`.
 
 Known weaknesses, not sign-off misses:
 
-- Hold at FF has 2.2 ps to spare, 3.3 ps less than in release 1.3. The swap stage on the routed design stops when no slack is negative, not when every slack meets its margins of 25 ps of setup and 5 ps of hold, so run 031's routed design kept its +10.4 ps of setup at 952 ps and +2.2 ps of hold. With the test against the margins, the stage took that routed database to +25.1 ps and +5.0 ps with 27 swaps. The change was taken back, because it needs a clean run of its own.
-- The grade's setup at SS is +10.4 ps, on the SCB release loop, which is still the block's worst path.
+- The grade's setup at SS is +25.1 ps, on the SCB release loop, which is still the block's worst path at 952 ps. The swap stage stops at its 25 ps margin, so the loop has no more to spare than that.
 - In the timing-model sessions, with an ideal driver at the pins, the west-edge inputs read -4.1 ps of hold at FF, so the driver and wire at the top must add at least that (integration notes, section *Port timing*).
 - The global-route estimate reads about 33 ps of setup too well, mostly on nets of many loads and long straight runs; the flow covers it with margins, not with a better estimate.
 - A clock or data wire that crosses the macro column has only M6 for it. The clock nets that cross carry the root nets' rule; crossing data nets are met only by the margin.
 - The repair stage on the routed design still adds no cell. The trial ECO shows how nets can be routed on the routed database with the other wires held, but the flow does not use it.
 - The trial ECO's router does not check corner and end-of-line rules against the held wires, so the trial checks them itself and chooses again where they fail. Its scan shift simulation and the own layout checks were not run on the trial's netlist.
 - The `ready_reset` test runs on the RTL only, with zero delays and at the default parameters. A fall of `rst_n` inside the first synchronizer stage's setup and hold window can add a cycle, which the interface states but no test shows.
-- The bench's `waiting_record` case (review case R33) finds the waiting fault 60 cycles or more after the first record reached the readable log, so it does not show where the unit is armed again, about 10 `clk` cycles after the copy. `band_meeting` (review case R34) meets a store mismatch with a load address mismatch only. Where the load fault comes first (at d-1 and d), no port shows the store fault's cycle, so the bench takes it from a run of the store fault alone with the same timing.
+- The bench's `waiting_record` case (review case R33) finds the waiting fault 60 cycles or more after the first record reached the readable log, so it does not show where the unit is armed again, about 10 `clk` cycles after the copy, and its `STATUS[0]` test decides on one record only. `band_meeting` (review case R34) meets a store mismatch with a load address mismatch only. Where the load fault comes first (at d-1 and d), no port shows the store fault's cycle, so the bench takes it from a run of the store fault alone with the same timing.
 - One control mutant (the acknowledge term of the configuration start) survives and cannot be told apart at the stated clocks (specification, section *Crossings*).
 - The macro timing rests on a typical-only view, so every figure on a path through a macro is an estimate.
 
@@ -80,7 +80,7 @@ You need the installed tools: `signoff` (the sign-off command, which judges what
 | `make ready-reset`, `make ready-reset-fails` | the readies and output valids after `rst_n` falls, at 13 phases of the `clk` cycle, and three bad inputs on which that test must fail |
 | `make log-meeting`, `make log-meeting-fails` | the bench's `waiting_record` and `band_meeting` cases on the RTL, and five bad inputs on which they must fail: two copies of the log unit and three bench inputs |
 | `make spare-check` | the check of every spare cell on the final database against its plan (also run by `make signoff`) |
-| `make eco-trial`, `make eco-trial-signoff` | the trial metal-only ECO on the routed release (`build/eco_trial/`) and its sign-off with `signoff/donkey_chk_eco.toml`, outside `make signoff`; its record is release 1.3's, and it was not run on release 1.4 |
+| `make eco-trial`, `make eco-trial-signoff` | the trial metal-only ECO on the routed release (`build/eco_trial/`) and its sign-off with `signoff/donkey_chk_eco.toml`, outside `make signoff`; its record is release 1.3's, and it was not run on releases 1.4 and 1.5 |
 | `make net-correlation` | the global-route estimate against sign-off's extraction, net by net on the worst 50 setup paths at SS |
 | `make model` | the Murphi models of the queue protocol and the pipeline (outside CI) |
 | `tests/banks/run.sh` | the bench at four and six banks |

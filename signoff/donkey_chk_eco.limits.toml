@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 47,000 cells
-cells = 94000
+# planned cells
+cells = 47000
 
 [[corner]]
 name = "SS"

@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R26
      - After ``rst_n`` alone the checker and its registers could hold different configurations. Software writes the enables and an LVQ limit of 64, and the transfer copies them into the ``clk`` logic. A fault follows and the recovery controller pulses ``rst_n`` alone. The ``clk`` copies return to their defaults, while the register block keeps the written values and sends them only when software writes again, so the checker restarts with the default enables and limit while software reads back its own. A test that reprograms the block after each reset does not show it.
      - serious
-     - The register block repeats the configuration transfer continuously, whether or not software writes. ``rst_n`` clears the ``clk`` side of the handshake, and the leading readies stay low until the first transfer after the reset has completed, so the ``clk`` copies are reloaded from the kept registers.
+     - The register block repeats the configuration transfer continuously, whether or not software writes. Both sides of the handshake are reset by ``hresetn`` alone, so it keeps running while ``rst_n`` is low. ``rst_n`` clears the configured flag and the enables, and the leading readies stay low until the first transfer after the reset has completed, so the ``clk`` copies are reloaded from the kept registers.
      - ``reset_config`` (BOQ disabled and an LVQ limit of 64 written once, then a load fault and ``rst_n`` alone at six offsets, after which the BOQ's ready must stay low and the LVQ's ready must follow the limit of 64 in every cycle as it fills); ``reset_min`` (enables after ``rst_n`` in each phase of the transfer)
    * - R27
      - The log's release figure was stale after a store mismatch. Stores run at two a cycle. In cycle c store 100 matches on lane 0 and store 101 mismatches on lane 1, while stores 98 and 99 cross the strip and the north pins show 96 and 97. Stores 98 to 100 are older than the fault and still leave in the next two cycles, so a figure taken as the fault arrives counts them as not yet released. A mismatch test with an idle release path does not show it.
@@ -174,7 +174,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The starting utilization stays the synthesized figure of the frozen outline. Spares count in the final utilization and the cell figures only.
      - ``cell-targets`` and the placement check in the release run
    * - R33
-     - A fault B waited behind a full log that the documents said was not logged. Fault A is logged and copied into the readable log, and the log unit is armed again about 10 cycles after the copy while the readable log still holds A. Fault B, found before recovery's ``rst_n``, is captured and waits. Software reads A after the reset and clears the log, and B appears, although it was found before the clear. The interface said that a fault while the readable log is full is not logged, and the specification that the log holds the first fault after it was last cleared, while the specification's handshake paragraph, the log unit and the bench keep B waiting.
+     - A fault B waited behind a full log that the documents said was not logged. Fault A is logged and copied into the readable log, and the log unit is armed again at most 16 cycles after the copy while the readable log still holds A. Fault B, found before recovery's ``rst_n``, is captured and waits. Software reads A after the reset and clears the log, and B appears, although it was found before the clear. The interface said that a fault while the readable log is full is not logged, and the specification that the log holds the first fault after it was last cleared, while the specification's handshake paragraph, the log unit and the bench keep B waiting.
      - minor
      - No RTL change. The interface's table of meetings and the specification's first error-log sentence say that one record waits behind a full readable log and reaches it after the clear, and that faults found while it waits are not logged. The interface gives software's rule: every fault found between two ``rst_n`` carries one release figure, so a figure other than A's means a fault of a later run, and ``STATUS[0]`` read as 0 at least 24 ``hclk`` cycles after the record appeared means a fault found before the last ``rst_n``. With A's figure and ``STATUS[0]`` set, the fields cannot tell a waiting record from a new one.
      - ``regs`` (record behind a full log: ten rounds of a load fault after ``rst_n`` while the readable log still holds the last record, with the clear 0 to 9 ``hclk`` cycles after ``fault`` rises, and the waiting record read after the clear). ``waiting_record`` finds B in A's run before recovery's ``rst_n``, keeps it waiting behind A over the reset and reads it after the clear. A third fault found while B waits is not logged, and ``fault`` stays high with its kind's bit set. The software rule is applied to every record read after a clear, and its conclusion is checked against the run and clear in which the bench found the fault. The rounds decide waited with ``STATUS[0]`` at 0 and a later run by the release figure, and end undecidable with A's figure and ``STATUS[0]`` at 1. ``make log-meeting-fails`` shows the case failing on a log unit that drops a waiting record at ``rst_n``, on one that logs a fault over a waiting record, and with the rule's ``STATUS`` test inverted.

@@ -149,7 +149,7 @@ The block never loses an operation that was presented with permission, except on
 Leading core
 ------------
 
-Each load, branch outcome and store presented on the west edge enters its queue in program order (lane 0 before lane 1, earlier cycles first). ``lead_ld_ready``, ``lead_br_ready`` and ``lead_st_ready`` are high in cycle c+1 only while the queue is enabled, the block is out of reset and configured, and the queue's limit less its occupancy is at least 6. The occupancy counts every operation presented up to cycle c-1 that its consumer has not yet freed. After ``rst_n`` the leading readies stay low until the block has been configured (within 40 ``clk`` cycles of the reset's end with ``hclk`` running and ``hresetn`` high). ``trail_ld_ready`` rises as soon as the read port is out of reset, and ``trail_st_ready`` once the block is also configured.
+Each load, branch outcome and store presented on the west edge enters its queue in program order (lane 0 before lane 1, earlier cycles first). ``lead_ld_ready``, ``lead_br_ready`` and ``lead_st_ready`` are high in cycle c+1 only while the queue is enabled, the block is out of reset and configured, and the queue's limit less its occupancy is at least 6. The occupancy counts every operation presented up to cycle c-1 that its consumer has not yet freed. Every ready, leading or trailing, is also high whenever its rule allows, and it counts an entry or a request place as freed no later than the cycle in which its value, outcome or store leaves the block (on ``trail_lv_*``, ``trail_br_*`` or ``l2_st_*``). After ``rst_n`` the leading readies stay low until the block has been configured (within 40 ``clk`` cycles of the reset's end with ``hclk`` running and ``hresetn`` high). ``trail_ld_ready`` rises as soon as the read port is out of reset, and ``trail_st_ready`` once the block is also configured.
 
 Trailing loads
 --------------
@@ -173,7 +173,11 @@ The block holds ``L2_CREDITS`` credits at the first link reset and takes one for
 Faults
 ------
 
-A fault is one of the eight kinds below. The first fault of a cycle stops store release: a store mismatch or an SCB error on lane k releases only the lanes below k of that cycle and nothing later, and a fault found in the north band (kinds 4 to 8) stops the north output in the cycle in which it is found. ``fault`` rises 3 cycles after the fault reaches the north band: 4 cycles after a store fault is found (the release bus reaches the north band in the next cycle), 3 cycles after a north fault is found, and stays high until ``rst_n``. A north fault is found in the cycle in which its lane's ``trail_lv_valid`` or ``trail_br_valid`` is high. Release stays frozen until ``rst_n``. Queues keep running.
+A fault is one of the eight kinds below. A store fault (kinds 1 to 3) is found in the cycle in which the compare stage takes it, two cycles before the store would have been on ``l2_st_valid``, and reaches the north band in the next cycle. For a trailing store presented in cycle c with a lead of 5 or more and a credit free, that is cycle c+1. A store mismatch is found when both copies meet at the compare, whether or not a credit is free, and on lane 1 only in a cycle in which lane 0 is released. A north fault (kinds 4 to 8) is found, and reaches the north band, in the cycle in which its lane's ``trail_lv_valid`` or ``trail_br_valid`` is high.
+
+The first fault of a cycle stops store release. A store mismatch or an SCB error on lane k releases only the lanes below k of that cycle and nothing later. A north fault stops the north output in the cycle in which it is found, so stores shown on ``l2_st_*`` in that cycle still leave and none leave from the next cycle. ``fault`` rises 3 cycles after the fault reaches the north band, which is 4 cycles after a store fault is found (c+5 in the example above) and 3 cycles after a north fault is found, and it stays high until ``rst_n``. Release stays frozen until ``rst_n``. Queues keep running. After a north fault the compare stage goes on comparing and releasing against its credits into the stopped north output, which drops those stores (they leave the SCB's occupancy), and a store fault found then still sets its status bit.
+
+Each copy holds all 64 data bits as presented, bytes whose mask bit is clear included. A field that the table does not give (the data of a BOQ record, copy B of kinds 7 and 8) reads as 0.
 
 .. list-table::
    :header-rows: 1
@@ -215,19 +219,23 @@ A fault is one of the eight kinds below. The first fault of a cycle stops store 
      - as for kind 7
      - zero
 
-Two faults in one cycle in one band: the lower lane is logged. On one lane an uncorrectable error is logged before a tag error, and a tag error before a mismatch. An LVQ fault and a BOQ fault in one cycle: the LVQ fault is logged, whatever their lanes. A store fault found in cycle d and a north fault found in cycle d or d+1: the order is free, and either may be logged. Every kind that occurs sets its status bit.
+Two faults in one cycle in one band: the lower lane is logged. On one lane an uncorrectable error is logged before a tag error, and a tag error before a mismatch. An LVQ fault and a BOQ fault in one cycle: the LVQ fault is logged, whatever their lanes. A store fault found in cycle d and a north fault found in cycle d or d+1: the order is free, and either may be logged. Every kind that occurs sets its status bit, but each lane counts only its first kind in that order, so a lane whose entry is uncorrectable or has a tag error counts no mismatch.
 
 Error injection
 ---------------
 
-Writing ``INJECT`` with bit 31 set arms one injection: the chosen bits of the codeword of the next entry written to the chosen queue (its lane 0 if two are written in that cycle) are flipped after encoding. ``INJECT`` bit 31 reads 1 until the injection has been applied. A write while an injection is armed replaces it. A write with bit 31 clear changes the fields and neither arms nor cancels. ``rst_n`` and ``hresetn`` cancel an armed injection. For the BOQ only bits 5:0 of each bit index count. One flipped bit is corrected when the entry is read and counts one correctable error. Two flipped bits make an uncorrectable error. Two equal indices flip one bit twice and leave the entry intact.
+Writing ``INJECT`` with bit 31 set arms one injection: the chosen bits of the codeword of the next entry written to the chosen queue (its lane 0 if two are written in that cycle) are flipped after encoding. ``INJECT`` bit 31 reads 1 until the injection has been applied, also while it waits through ``rst_n``. A write while an injection is armed replaces it. A write with bit 31 clear changes the fields, also those of an armed injection, and neither arms nor cancels. An entry written within 24 ``clk`` cycles of such a write may take either set of fields.
+
+``hresetn`` cancels an armed injection, although an entry written in the first 8 ``clk`` cycles after ``hresetn`` falls may still take it. ``rst_n`` cancels an injection that the ``clk`` side has already taken, which is one armed by a write made at least 24 ``clk`` cycles before ``rst_n`` falls. An arming write made while ``rst_n`` is low, at least 24 ``clk`` cycles before it rises, is applied to the first entry written to its queue after the reset. An arming write made in the last 24 ``clk`` cycles before ``rst_n`` falls is either cancelled or applied once, to the first entry written to its queue after the reset.
+
+For the BOQ only bits 5:0 of each bit index count. One flipped bit is corrected when the entry is read and counts one correctable error. Two flipped bits make an uncorrectable error. Two equal indices flip one bit twice and leave the entry intact.
 
 Registers
 =========
 
-The register block is an AHB-Lite subordinate on ``hclk`` with zero wait states. Only 32-bit accesses at word addresses are allowed. Any other size or alignment gets a two-cycle ERROR response and has no effect. An address that is not listed reads as zero and ignores writes. A write takes effect at the end of its data phase, so a read in the next transfer returns the new value. ``hburst``, ``hprot`` and ``hmastlock`` are not used.
+The register block is an AHB-Lite subordinate on ``hclk`` with zero wait states. Only 32-bit accesses at word addresses are allowed. Any other size or alignment gets a two-cycle ERROR response and has no effect. An address that is not listed reads as zero and ignores writes. Bits outside the listed fields read as 0 and ignore writes. A write takes effect at the end of its data phase, so a read in the next transfer returns the new value. ``hburst``, ``hprot`` and ``hmastlock`` are not used.
 
-Status registers (marked S) are snapshots of ``clk``-domain state, renewed at least every 24 ``clk`` cycles and at most 40 cycles old when read.
+Status registers (marked S) are snapshots of ``clk``-domain state, renewed at least every 24 ``clk`` cycles and at most 40 cycles old when read, also while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +275,7 @@ Status registers (marked S) are snapshots of ``clk``-domain state, renewed at le
      - ``INJECT``
      - RW
      - 0
-     - [1:0] queue (0 LVQ, 1 BOQ, 2 SCB), [8:2] first bit, [15:9] second bit, [16] flip the second bit too, [31] armed (write 1 to arm)
+     - [1:0] queue (0 LVQ, 1 BOQ, 2 SCB; 3 selects no queue, so such an injection is never applied and bit 31 reads 1 until a write or a reset replaces or cancels it), [8:2] first bit, [15:9] second bit, [16] flip the second bit too, [31] armed (write 1 to arm)
    * - 0x018
      - ``STATUS``
      - RO (S)
@@ -344,7 +352,7 @@ Status registers (marked S) are snapshots of ``clk``-domain state, renewed at le
      - 0
      - copy B, laid out as copy A
 
-A limit below 6 acts as 6, and one above the capacity acts as the capacity. The limit registers read back what was written. Sequence numbers in ``LOG_INFO`` are the queue's own, in its mixed radix: for the LVQ ``{lap, row[6:0], bank[2:0]}``, for the BOQ and the SCB ``{lap, row[6:0], bank}`` in bits [8:0]. The release figure is the SCB sequence number, in the same form, of the oldest store that had not left the north edge when the fault reached the north band, so every store before it has left. It is 0 if none has left since ``rst_n``.
+A limit below 6 acts as 6, and one above the capacity acts as the capacity. A limit register reads back its field as written. Sequence numbers in ``LOG_INFO`` are the queue's own, in its mixed radix: for the LVQ ``{lap, row[6:0], bank[2:0]}``, for the BOQ and the SCB ``{lap, row[6:0], bank}`` in bits [8:0]. The release figure is the SCB sequence number, in the same form, of the oldest store that had not left the north edge when the fault reached the north band, so every store before it has left. It is 0 if none has left since ``rst_n``.
 
 The log takes the first fault found while no record waits (see *Meeting on one address or resource*), even while the readable log is full. Such a record waits and reaches the readable log after the next clear, although its fault was found before that clear. At most one record waits, and faults found while it waits are not logged. Software that has read a record A, cleared the log and then reads a record B tells whether B waited by two tests, each of which decides in one direction only:
 
@@ -370,7 +378,7 @@ Meeting on one address or resource
      - One record, chosen as in *Faults*. Both kinds set their status bits.
    * - A fault while the readable log is full and no record waits
      - ``fault`` rises and the kind's status bit is set. The fault's record waits behind the full readable log and reaches it after software clears it, although the fault was found before the clear. How software tells it from a fault found after the clear is given under *Registers*.
-   * - A fault while a record waits (from the capture of a record until about 10 ``clk`` cycles after it has been copied into the readable log)
+   * - A fault while a record waits (from the capture of a record until at most 16 ``clk`` cycles after it has been copied into the readable log)
      - ``fault`` rises and the kind's status bit is set. The fault is not logged.
    * - A limit write during traffic
      - Takes effect within 24 ``clk`` cycles. No operation already permitted is lost. A limit below the occupancy holds ``ready`` low until the queue drains below it.
@@ -406,7 +414,7 @@ Resets
      - What the other domain sees
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - The register block keeps running. Status registers show the reset state of the ``clk`` domain after the next snapshot. The log and the configuration registers are kept.
+     - The register block and both of its handshakes with the ``clk`` domain keep running. A register written while ``rst_n`` is low takes effect within 24 ``clk`` cycles, as at any time, so the configuration that the block takes after the reset contains every write made at least 24 ``clk`` cycles before the reset ends. A status read made while ``rst_n`` is low and at least 44 ``clk`` cycles after it fell (4 cycles for the reset to reach the logic, and the 40-cycle age limit) shows the reset state of the ``clk`` domain. ``STATUS`` then reads 0, bit 10 included, because link ready is set again only after the reset, when the release path has its credit figure. The occupancy and correctable-error registers read 0, and ``L2_HELD`` keeps its figure. The log and the configuration registers are kept.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - The ``clk`` domain keeps running and, within 24 ``clk`` cycles of the reset's end, takes the configuration's reset values. The log is cleared at both ends.
@@ -428,7 +436,7 @@ No port accepts a transfer while the logic behind it is in reset. ``rst_n`` reac
    * - ``trail_ld_ready``
      - 0 to 3 (4 cycles)
      - 4
-   * - ``trail_lv_valid``, ``trail_br_valid``, ``l2_st_valid``
+   * - ``trail_lv_valid``, ``trail_br_valid``, ``l2_st_valid``, ``fault``
      - 0 to 3 (4 cycles)
      - 4
 

@@ -180,7 +180,7 @@ Trailing load, bound 6 cycles
      - east pins
      - address, size and tag compared; value and ``trail_lv_error`` registered
 
-A trailing load is served in 5 cycles when its leading load was presented at least 2 cycles before it (the load lead). With a lead of 2 the leading entry is written at edge 3 and read at edge 4. With a shorter lead the request waits in the read port until the entry is committed, and its latency grows by the shortfall: 6 cycles at a lead of 1, which still meets the bound, and 7 at a lead of 0.
+A trailing load is served in 5 cycles when its leading load was presented at least 2 cycles before it (the load lead). With a lead of 2 the leading entry is written at edge 3 and read at edge 4. With a shorter lead the request waits in the read port until the entry is committed, and its latency grows by the shortfall: 6 cycles at a lead of 1 and 7 at a lead of 0. At a lead of 0 the block misses the requirement, which bounds every trailing load without contention at 6 cycles, because the read port takes the leading copy only from the macros and no path forwards a leading load that has just been captured.
 
 Trailing store, bound 4 cycles
 ------------------------------
@@ -201,7 +201,7 @@ Trailing store, bound 4 cycles
      - north edge
      - release crosses the strip during cycle 2 and is registered at the pins
 
-A trailing store leaves the north edge 3 cycles after it arrives when its leading store was presented at least 5 cycles before it (the store lead) and an L2 credit is free. At a lead of 4 it leaves after 4 cycles, which still meets the bound, and each cycle of lead below that adds one. The leading store is written at edge 3, read at edge 4, registered raw at edge 5 and corrected into the head window at edge 6, where the trailing store captured at edge 6 meets it. The project chose to state this lead instead of forwarding the encoded store into the window, because the sustained workload runs the threads hundreds of operations apart and forwarding would add a second fill path to the window. A small SCB limit can hold the leading core back until the trailing core has caught up, and the leads then fall below 4. The bounds are therefore stated, as the plan allows, for traffic without contention at these leads.
+A trailing store leaves the north edge 3 cycles after it arrives when its leading store was presented at least 5 cycles before it (the store lead) and an L2 credit is free, and 4 cycles after it at a lead of 4. Each cycle of lead below 4 adds one, so a store leaves after 5, 6, 7 and 8 cycles at leads of 3, 2, 1 and 0. At these leads the block misses the requirement, which bounds every trailing store without contention at 4 cycles. The leading store is taken only from the macros. It is written at edge 3, read at edge 4, registered raw at edge 5 and corrected into the head window at edge 6, where the trailing store captured at edge 6 meets it, and no path forwards a leading store that has just been captured. The encoded store is not forwarded into the window because forwarding would add a second fill path to the window, and the sustained workload runs the threads hundreds of operations apart. Short leads still occur without contention, because both threads restart together from empty queues after every recovery and a small SCB limit can hold the leading core back until the trailing core has caught up.
 
 The head window holds 8 corrected entries. Full rate needs 6: two at the compare and four on their way from reads issued in the two cycles before.
 
@@ -230,12 +230,12 @@ A limit below 6 would never let ``ready`` rise, and the pair would hang without 
 Frees
 -----
 
-An LVQ entry is freed when its read is issued, a BOQ entry when its read is issued, and an SCB entry when it is released or when its compare fails. The LVQ and BOQ frees come back down the strip from the north band as a pipelined count of 0 to 2 a cycle. A free that is still on its way only makes the occupancy look higher, which is safe.
+An LVQ entry is freed when its read is issued, a BOQ entry when its read is issued, and an SCB entry when it is released, when its compare fails, or when an SCB error is found in it (``SCB_COUNT`` then counts it freed). The LVQ and BOQ frees come back down the strip from the north band as a pipelined count of 0 to 2 a cycle. A free that is still on its way only makes the occupancy look higher, which is safe.
 
 Trailing inputs
 ---------------
 
-The LVQ read port and the trailing store input each hold a queue of 12 requests, of which the capture register at the pins is the first. ``trail_ld_ready`` and ``trail_st_ready`` follow the rule above with the queue's free places in place of the limit. A request at the head of the queue in cycle 1, after its capture at edge 1, is served in cycle 1.
+The LVQ read port and the trailing store input each hold a queue of 12 requests, of which the capture register at the pins is the first. ``trail_ld_ready`` and ``trail_st_ready`` follow the rule above with the queue's free places in place of the limit. Every ready, leading or trailing, is high whenever its rule allows, and it counts an entry or a request place as freed no later than the cycle in which its value, outcome or store leaves the block (on ``trail_lv_*``, ``trail_br_*`` or ``l2_st_*``). A request at the head of the queue in cycle 1, after its capture at edge 1, is served in cycle 1.
 
 Credits
 =======
@@ -307,11 +307,11 @@ A store mismatch or an SCB error stops release at the compare stage in the same 
 Error log
 ---------
 
-The log unit captures the first fault found while it is armed and holds the record until the register block has copied it into the readable log, which the register block does only while the readable log is empty. The unit is armed again once the acknowledgement has crossed back and fallen, about 10 ``clk`` cycles after the copy, whether or not software has read the record, so one record can wait in the unit behind a full readable log. That record reaches the readable log after software clears it, although its fault was found before the clear, and faults found while it waits are not logged. The interface (section *Registers*) gives the rule by which software tells such a record from one found after the clear: by the release figure, which stays the same for every fault found between two ``rst_n``, and by ``STATUS[0]``. The log unit in the north band is reset only by ``hresetn`` (synchronized into ``clk``), never by ``rst_n``. When it is armed and a fault is found, it captures the kind, the lane, the entry's sequence number, both copies and the sequence number of the oldest store that had not left the north edge. A north-band fault has both copies at hand. For a south fault, the compare stage sends the fault on the release bus in the same cycle as the older stores of that cycle, and sends the leading and the trailing copy on the next two cycles, when the frozen bus has nothing else to carry. This release figure is taken one cycle after the fault reaches the north band, once the older stores of its cycle have left.
+The log unit captures the first fault found while it is armed and holds the record until the register block has copied it into the readable log, which the register block does only while the readable log is empty. The unit is armed again once the acknowledgement has crossed back and fallen, at most 16 ``clk`` cycles after the copy, whether or not software has read the record, so one record can wait in the unit behind a full readable log. That record reaches the readable log after software clears it, although its fault was found before the clear, and faults found while it waits are not logged. The interface (section *Registers*) gives the rule by which software tells such a record from one found after the clear: by the release figure, which stays the same for every fault found between two ``rst_n``, and by ``STATUS[0]``. The log unit in the north band is reset only by ``hresetn`` (synchronized into ``clk``), never by ``rst_n``. When it is armed and a fault is found, it captures the kind, the lane, the entry's sequence number, both copies and the sequence number of the oldest store that had not left the north edge. A north-band fault has both copies at hand. For a south fault, the compare stage sends the fault on the release bus in the same cycle as the older stores of that cycle, and sends the leading and the trailing copy on the next two cycles, when the frozen bus has nothing else to carry. This release figure is taken one cycle after the fault reaches the north band, once the older stores of its cycle have left.
 
 ``fault`` rises exactly 3 cycles after the first fault reaches the north band, whether it is logged or not. A south fault's record is complete 2 cycles after it arrives, when copy B has come, and a north fault's at once. The recovery controller acts on ``fault``, so it cannot reset the pair before the record is held in registers that ``rst_n`` does not clear. Because ``fault`` follows the event and not the log, an ``hresetn`` that clears the log unit during a fault cannot hide the fault. The log unit takes the north band's ``rst_n`` as an input: while it is low, a record still waiting for its copies is dropped and the unit is armed again, but a complete record is kept. A copy that does not arrive in its cycle also drops the record. A fault that an ``rst_n`` overtakes before ``fault`` rises is therefore not logged, which is acceptable because the pair is then being reset anyway. ``fault`` stays high until ``rst_n``.
 
-A fault counts as found in the cycle in which its stage registers it: the compare stage for kinds 1 to 3, the read port's output stage for kinds 4 to 6, and the BOQ push's output stage for kinds 7 and 8. When faults reach the log unit in the same cycle, a north fault is taken before a south one, because its copies are at hand while a south fault's copies follow on the release bus, and an LVQ fault before a BOQ one. A store fault found in cycle d reaches the log unit in cycle d+1, so a north fault found in cycle d or d+1 is logged before it, and a north fault found in d+2 or later after it. The interface leaves the order of these two cases free.
+A store fault (kinds 1 to 3) counts as found in the cycle at whose end the compare stage registers it. A north fault counts as found in the cycle in which the read port's output register (kinds 4 to 6) or the BOQ push's output register (kinds 7 and 8) shows it. When faults reach the log unit in the same cycle, a north fault is taken before a south one, because its copies are at hand while a south fault's copies follow on the release bus, and an LVQ fault before a BOQ one. A store fault found in cycle d reaches the log unit in cycle d+1, so a north fault found in cycle d or d+1 is logged before it, and a north fault found in d+2 or later after it. The interface leaves the order of these two cases free.
 
 The record crosses to ``hclk`` as held data qualified by a synchronized request. The register block copies it into the readable log only while the readable log is empty, and then returns an acknowledgement. The log unit drops its request on the acknowledgement and is armed again once the acknowledgement has fallen. While a record waits, further faults still raise ``fault`` and set their kind's status bit, but they are not logged. Software clears the readable log by a register write, and ``hresetn`` clears it.
 
@@ -344,10 +344,12 @@ Crossings
 
 Crossings between ``hclk`` and ``clk`` exist only at the register block and the log, and pass through synchronizer wrappers of two stages:
 
-- configuration (enables, limits, injection) by a four-phase request and acknowledge, the hclk side holding the data until the acknowledgement; the hclk side repeats the transfer continuously, so a register write takes effect in the ``clk`` domain within 24 ``clk`` cycles,
+- configuration (enables, limits, injection) by a four-phase request and acknowledge, the hclk side holding the data until the acknowledgement; the hclk side repeats the transfer continuously, so a register write takes effect in the ``clk`` domain within 24 ``clk`` cycles, also while ``rst_n`` is low,
 - status (occupancies, correctable-error counts, fault kinds, held L2 credits, injection done) by a snapshot that the hclk side requests in the same way,
 - the error log as held data qualified by its synchronized request,
-- ``hresetn`` into ``clk`` for the log unit, through a reset synchronizer.
+- ``hresetn`` into ``clk`` for the log unit and the ``clk`` side of the configuration and status handshakes, through a reset synchronizer.
+
+Both handshakes are reset by ``hresetn`` alone on both sides, so they keep running while ``rst_n`` is low. On the ``clk`` side ``rst_n`` clears the configured flag and the enables, which the first configuration transfer after the reset sets again, and cancels an injection that the ``clk`` side has taken.
 
 Every crossing is bounded to 1.0 ns by the constraints.
 
@@ -367,7 +369,7 @@ Both domains use their resets synchronously, because the kit's scan flip-flops h
      - Effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Synchronized into ``clk`` in the south band and carried north through one station. Clears every queue, pointer, pipeline, the fault and freeze state, the correctable-error counts and the ``clk`` side of the configuration and status handshakes. Keeps the held L2 credit count and the error log unit. The register block keeps running; its status snapshot shows the reset values once the next snapshot arrives. After the reset ends, the leading readies stay low until the reset has reached the north band and the first configuration transfer has completed.
+     - Synchronized into ``clk`` in the south band and carried north through one station. Clears every queue, pointer, pipeline, the fault and freeze state, the correctable-error counts and the configured flag and enables of the ``clk`` side. Keeps the held L2 credit count, the error log unit and both handshakes with the register block, which keep running (section *Crossings*), so a status read made while the reset holds and at least 44 ``clk`` cycles after it began shows the reset values. After the reset ends, the leading readies stay low until the reset has reached the north band and the first configuration transfer has completed.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - Used directly by the register block, which takes the first transfer after it (AHB-Lite releases it on an ``hclk`` edge). Returns every register to its reset value and clears the readable log. It is registered on ``hclk`` and then synchronized into ``clk``, and that copy clears the log unit in the north band within 7 ``clk`` cycles, which the minimum length of 7.5 ns covers. The ``clk`` domain keeps running, and within 24 ``clk`` cycles of the reset's end it receives the reset values of the configuration.

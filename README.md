@@ -28,8 +28,8 @@ Figures come from run 035, as measured by `signoff run` and the project's own ch
 | Main clock | 1.0 GHz, or 1.05 GHz in the grade, at SS with 5% OCV and 30 ps uncertainty | setup slack +56.2 ps at SS, +220.8 at TT, +273.4 at FF (+56.2, +220.8, +273.4) | +25.1 ps at SS, +172.8 at TT, +225.4 at FF (+10.4, +172.8, +225.4) | 035 |
 | Hold | SS and FF, 8 ps uncertainty | +18.9 ps at SS, +12.7 at TT, +5.0 at FF (+18.9, +12.7, +2.2) | as at 1.0 GHz | 035 |
 | Scan shift at 100 MHz | both modes timed | setup +560.5 ps at SS (+560.5), hold as in the functional mode | +512.5 ps at SS (+512.5) | 035 |
-| Load latency | at most 6 cycles | 5 cycles in the bench; the bench's bound holds in gate simulation of the final netlist (5) | as at 1.0 GHz | 035 |
-| Store latency | at most 4 cycles | 3 cycles in the bench; the bound holds in gate simulation of the final netlist (3) | as at 1.0 GHz | 035 |
+| Load latency | at most 6 cycles | 5 cycles in the bench; the bench's bound holds in gate simulation of the final netlist (5). Missed at short leads: 7 cycles at a load lead of 0 (the bench's `lead` run) | as at 1.0 GHz | 035 |
+| Store latency | at most 4 cycles | 3 cycles in the bench; the bound holds in gate simulation of the final netlist (3). Missed at short leads: 8, 7, 6 and 5 cycles at store leads of 0, 1, 2 and 3 (the bench's `lead` run) | as at 1.0 GHz | 035 |
 | Throughput | 2 loads, 2 outcomes, 2 stores a cycle | 2.0, 2.0, 2.0 (2.0, 2.0, 2.0) | as at 1.0 GHz | 035 |
 | Starting utilization | 52% | 52.01% (synthesized, spares not counted); final 61.90% with the spares and taps (61.90%); core 63.936 x 319.140 um, die 68.256 x 323.460 um | one layout | 035 |
 | SLVT share | at most 32% of cells | 6.05%, 3,509 of 57,972 cells (6.03%, 3,494) | one layout | 035 |
@@ -55,6 +55,7 @@ Open: nothing in `tb/pending`.
 
 Known weaknesses, not sign-off misses:
 
+- Both latency targets are missed at short leads without contention: a trailing load takes 7 cycles at a load lead of 0 (target 6), and a trailing store 8, 7, 6 and 5 cycles at store leads of 0 to 3 (target 4). The leading copy is read only from the macros and is not forwarded (specification, sections *Trailing load, bound 6 cycles* and *Trailing store, bound 4 cycles*).
 - The grade's setup at SS is +25.1 ps, on the SCB release loop, which is still the block's worst path at 952 ps. The swap stage stops at its 25 ps margin, so the loop has no more to spare than that.
 - In the timing-model sessions, with an ideal driver at the pins, the west-edge inputs read -4.1 ps of hold at FF, so the driver and wire at the top must add at least that (integration notes, section *Port timing*).
 - The global-route estimate reads about 33 ps of setup too well, mostly on nets of many loads and long straight runs; the flow covers it with margins, not with a better estimate.
@@ -62,7 +63,7 @@ Known weaknesses, not sign-off misses:
 - The repair stage on the routed design still adds no cell. The trial ECO shows how nets can be routed on the routed database with the other wires held, but the flow does not use it.
 - The trial ECO's router does not check corner and end-of-line rules against the held wires, so the trial checks them itself and chooses again where they fail. Its scan shift simulation and the own layout checks were not run on the trial's netlist.
 - The `ready_reset` test runs on the RTL only, with zero delays and at the default parameters. A fall of `rst_n` inside the first synchronizer stage's setup and hold window can add a cycle, which the interface states but no test shows.
-- The bench's `waiting_record` case (review case R33) finds the waiting fault 60 cycles or more after the first record reached the readable log, so it does not show where the unit is armed again, about 10 `clk` cycles after the copy, and its `STATUS[0]` test decides on one record only. `band_meeting` (review case R34) meets a store mismatch with a load address mismatch only. Where the load fault comes first (at d-1 and d), no port shows the store fault's cycle, so the bench takes it from a run of the store fault alone with the same timing.
+- The bench's `waiting_record` case (review case R33) finds the waiting fault 60 cycles or more after the first record reached the readable log, so it does not show where the unit is armed again, at most 16 `clk` cycles after the copy, and its `STATUS[0]` test decides on one record only. `band_meeting` (review case R34) meets a store mismatch with a load address mismatch only. Where the load fault comes first (at d-1 and d), no port shows the store fault's cycle, so the bench takes it from a run of the store fault alone with the same timing.
 - One control mutant (the acknowledge term of the configuration start) survives and cannot be told apart at the stated clocks (specification, section *Crossings*).
 - The macro timing rests on a typical-only view, so every figure on a path through a macro is an estimate.
 

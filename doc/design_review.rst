@@ -26,8 +26,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R3
      - Both latency bounds depended on a lead of the leading copy that the plan did not give. A load arriving with its leading copy took 7 cycles, and so did a store.
      - minor
-     - The specification states the leads: 2 cycles for loads and 5 for stores.
-     - ``workload`` at the stated leads; ``lead`` at the smallest lead
+     - No forwarding. The specification gives the latency at each lead and states the misses of the requirement's bounds: 7 cycles at a load lead of 0, and 8, 7, 6 and 5 cycles at store leads of 0 to 3.
+     - ``workload`` at leads of 2 and 5 or more; ``lead``, which checks the latency at each load lead from 0 to 2 and each store lead from 0 to 5
    * - R4
      - A lane 0 store mismatch with a matching lane 1 store released the younger store at the compare stage. The freeze reached the north register only at edge 4, so up to three younger stores reached the L2.
      - serious

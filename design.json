@@ -41,8 +41,9 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=faults,band_meeting",
                  "+test=store_faults,link,link_reset", "+test=reset_main +seed=3", "+test=reset_fabric +seed=4",
-                 "+test=reset_min +seed=5 +verilator+rand+reset+2", "+test=lead", "+test=wrap", "+test=limits,reset_config",
-                 "+test=regs,inject_poll,waiting_record +seed=6"]
+                 "+test=reset_min +seed=5 +verilator+rand+reset+2", "+test=lead", "+test=wrap",
+                 "+test=limits,reset_config,reset_write,reset_status",
+                 "+test=regs,inject_poll,waiting_record,reset_inject +seed=6"]
   },
   "spec": "doc/spec.rst",
   "model": "model/donkey_chk_ref.sv",

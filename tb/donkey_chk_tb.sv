@@ -233,6 +233,11 @@ module donkey_chk_tb;
 
   always @(negedge hclk) hcycle <= hcycle + 1;
 
+  // clk cycle of the last hclk edge, at which the register block samples an address phase
+  int  hclk_edge_cycle = 0;
+
+  always @(posedge hclk) hclk_edge_cycle = cycle;
+
   // single subordinate, so HREADY is its own HREADYOUT
   always @(negedge hclk) hready <= hreadyout;
 
@@ -726,6 +731,7 @@ module donkey_chk_tb;
     bit          resp;
     bit          error_first;
     int          wait_cycles;
+    int          sample_cycle;
     bit          done;
   endclass
 
@@ -798,6 +804,7 @@ module donkey_chk_tb;
       if (guard > 0) @(negedge hclk);
       if (accepted && address_op != null) begin
         data_op = address_op;
+        data_op.sample_cycle = hclk_edge_cycle;
         address_op = null;
       end
 
@@ -2101,6 +2108,41 @@ module donkey_chk_tb;
       check_quiet("after the first link reset");
     endtask
 
+    // Pairs are sent with gaps, so that no queue or credit holds them back and
+    // every trailing copy is sent exactly min_lead cycles after its leading copy.
+    task paced_latency(int port, int lead, int expected);
+      int first = sent[port];
+      int range[2];
+      string kind = (port == P_TLD) ? "load" : "store";
+      note($sformatf("%ss paced at lead %0d", kind, lead));
+      min_lead[port] = lead;
+      model.mark_latency();
+      for (int i = 0; i < 12; i++) begin
+        if (port == P_TLD) add_loads(2);
+        else add_stores(2);
+        wait_sent(port == P_TLD ? P_LD : P_ST);
+        wait_clk(6);
+      end
+      drain(200, $sformatf("%ss paced at lead %0d", kind, lead));
+
+      // leads as meant
+      for (int n = first; n < sent[port]; n++) begin
+        int lead_cycle = (port == P_TLD) ? model.loads[n].lead_cycle : model.stores[n].lead_cycle;
+        int trail_cycle = (port == P_TLD) ? model.loads[n].trail_cycle : model.stores[n].trail_cycle;
+        if (trail_cycle - lead_cycle != lead) begin
+          fail($sformatf("%s %0d sent %0d cycles after its leading copy, meant for lead %0d", kind, n,
+                         trail_cycle - lead_cycle, lead));
+          break;
+        end
+      end
+
+      range = (port == P_TLD) ? model.load_range : model.store_range;
+      note($sformatf("%s latency at lead %0d: %0d to %0d", kind, lead, range[0], range[1]));
+      if (range[0] != expected || range[1] != expected)
+        fail($sformatf("%s latency %0d to %0d at lead %0d, expected exactly %0d", kind, range[0], range[1], lead,
+                       expected));
+    endtask
+
     task test_lead();
       int lap = model.lvq_capacity();
       int low;
@@ -2132,6 +2174,7 @@ module donkey_chk_tb;
         add_loads(40);
         drain(200, "short load lead");
       end
+      for (int lead = 2; lead >= 0; lead--) paced_latency(P_TLD, lead, 7 - lead);
 
       note("trailing load requests before their leading loads");
       min_lead[P_TLD] = NO_GATE;
@@ -2169,6 +2212,7 @@ module donkey_chk_tb;
       note($sformatf("store latency %0d to %0d", model.store_range[0], model.store_range[1]));
       if (model.store_range[0] != 3 || model.store_range[1] != 3)
         fail($sformatf("store latency %0d to %0d at lead 5, expected exactly 3", model.store_range[0], model.store_range[1]));
+      for (int lead = 5; lead >= 0; lead--) paced_latency(P_TST, lead, 8 - lead);
       model.exact_store = 0;
       for (int lead = 3; lead >= 0; lead -= 3) begin
         note($sformatf("stores at lead %0d", lead));
@@ -2896,6 +2940,330 @@ module donkey_chk_tb;
       check_quiet("reset_config end");
     endtask
 
+    // Write CTRL or LVQ_LIMIT while rst_n is low, before_rise cycles before
+    // its rise, or before_fall cycles before it falls when that is above 0.
+    // The leading core then offers two loads in every cycle that ready permits.
+    task write_round(int round, int low_cycles, int before_rise, int before_fall, bit limit_write);
+      logic [11:0] addr = limit_write ? REG_LVQ_LIMIT : REG_CTRL;
+      logic [31:0] data = limit_write ? 32'd6 : 32'h6;
+      string what = $sformatf("round %0d, CTRL 0x6", round);
+      int write_cycle = -1;
+      int high_cycles = 0;
+      int first_high = -1;
+      int taken;
+
+      if (limit_write) what = $sformatf("round %0d, LVQ_LIMIT 6", round);
+      wait_hclk(round);
+      if (!lead_ld_ready) fail($sformatf("%s: lead_ld_ready low before the round", what));
+
+      // write and reset
+      if (before_fall > 0) begin
+        ahb_write(addr, data);
+        write_cycle = cycle;
+        wait_clk(before_fall - 1);
+      end
+      fork
+        pulse_rst(low_cycles, 0);
+        begin
+          while (rst_n) @(posedge clk);
+          if (before_fall <= 0) begin
+            while (cycle < rst_fall_cycle + low_cycles - before_rise - 4) @(posedge clk);
+            ahb_write(addr, data);
+            write_cycle = cycle;
+          end
+          while (cycle < rst_fall_cycle + GRACE) @(posedge clk);
+          full_rate();
+          send_limit[P_TLD] = 0;
+          add_loads(40);
+        end
+      join
+      if (before_fall > 0) begin
+        note($sformatf("%s: written %0d cycles before rst_n fell, rst_n low %0d cycles", what,
+                       rst_fall_cycle - write_cycle, low_cycles));
+        if (rst_fall_cycle - write_cycle > 8)
+          fail($sformatf("%s: written %0d cycles before rst_n fell, meant for the last few", what,
+                         rst_fall_cycle - write_cycle));
+      end else begin
+        note($sformatf("%s: written %0d cycles before rst_n rose, rst_n low %0d cycles", what,
+                       rst_rise_cycle - write_cycle, low_cycles));
+        if (write_cycle < rst_fall_cycle || rst_rise_cycle - write_cycle < 27 || rst_rise_cycle - write_cycle > 67)
+          fail($sformatf("%s: written %0d cycles before rst_n rose, meant for 27 to 67 while it is low", what,
+                         rst_rise_cycle - write_cycle));
+      end
+
+      // loads taken as the block comes out of reset
+      fork
+        wait_configured(5'b11110);
+        for (int c = 0; c < 80; c++) begin
+          @(negedge clk);
+          if (lead_ld_ready) begin
+            high_cycles++;
+            if (first_high < 0) first_high = cycle - rst_rise_cycle;
+          end
+        end
+      join
+      taken = sent[P_LD];
+      if (high_cycles == 0)
+        note($sformatf("%s: lead_ld_ready stayed low after rst_n, %0d loads taken", what, taken));
+      else
+        note($sformatf("%s: lead_ld_ready high in %0d cycles from %0d cycles after rst_n rose, %0d loads taken", what,
+                       high_cycles, first_high, taken));
+      if (!limit_write && (high_cycles > 0 || taken > 0))
+        fail($sformatf({"%s: LVQ disabled while rst_n was low, but lead_ld_ready high in %0d cycles from %0d cycles ",
+                        "after the rise, %0d loads taken"}, what, high_cycles, first_high, taken));
+      if (limit_write && (taken > 6 || taken < 1))
+        fail($sformatf("%s: %0d loads taken after rst_n against LVQ_LIMIT 6 written while it was low", what, taken));
+      if (limit_write && (first_high < 0 || first_high > 40))
+        fail($sformatf("%s: lead_ld_ready rose %0d cycles after rst_n, expected within 40", what, first_high));
+      expect_read(addr, data, {what, " after rst_n"});
+
+      // defaults again
+      if (limit_write) ahb_write(REG_LVQ_LIMIT, 32'(regs.capacity(Q_LVQ)));
+      else ahb_write(REG_CTRL, 32'h7);
+      send_limit[P_TLD] = BIG;
+      drain(400, {what, " loads"});
+      wait_clk(40);
+    endtask
+
+    // configuration written while rst_n is low, and just before it falls
+    task test_reset_write();
+      int lengths[6] = '{60, 100, 73, 88, 95, 64};
+      int ahead[6] = '{29, 65, 45, 33, 60, 52};
+      note("configuration written while rst_n is low");
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      for (int round = 0; round < 6; round++) write_round(round, lengths[round], ahead[round], 0, round % 2);
+      note("configuration written just before rst_n falls");
+      for (int round = 6; round < 16; round++) write_round(round, 60 + 7 * round % 40, 0, 1 + round % 4, round % 2);
+      check_quiet("reset_write end");
+    endtask
+
+    // Status reads while rst_n is low must show the reset state once the
+    // reset and a snapshot have had their time.
+    task status_round(int round, int low_cycles);
+      localparam int SETTLED = 44;
+      logic [11:0] addrs[8] = '{REG_STATUS, REG_LVQ_COUNT, REG_BOQ_COUNT, REG_SCB_COUNT, REG_LVQ_CE, REG_BOQ_CE,
+                                REG_SCB_CE, REG_L2_HELD};
+      string names[8] = '{"STATUS", "LVQ_COUNT", "BOQ_COUNT", "SCB_COUNT", "LVQ_CE", "BOQ_CE", "SCB_CE", "L2_HELD"};
+      logic [31:0] previous[8];
+      int wrong[8] = '{default: 0};
+      int first_wrong[8] = '{default: -1};
+      logic [31:0] wrong_value[8];
+      int late_reads = 0;
+      int last_stale = -1;
+      int start;
+      int n;
+      string what = $sformatf("round %0d", round);
+      note($sformatf("%s: load fault with queues and the L2 holding entries, then rst_n for %0d cycles", what,
+                     low_cycles));
+
+      // corrected stores held by the L2 and corrected outcomes
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      l2.stalled = 1;
+      inject(Q_SCB, 70 + round);
+      add_stores(4 + round, 1);
+      drain(200, {what, " stores"});
+      inject(Q_BOQ, 20 + round);
+      add_branches(4);
+      drain(200, {what, " outcomes"});
+
+      // a corrected load and a load fault
+      inject(Q_LVQ, 17 + round);
+      n = trail_ld_prog.size();
+      add_loads(8);
+      trail_ld_prog[n + 5].addr[9] ^= 1'b1;
+      wait_fault({what, " load mismatch"});
+      drain(200, {what, " load mismatch"});
+
+      // entries that stay in every queue
+      send_limit[P_TLD] = sent[P_TLD];
+      send_limit[P_TST] = sent[P_TST];
+      trail_buffer.stalled = 1;
+      add_loads(10);
+      add_branches(trail_buffer.capacity + 6);
+      add_stores(5);
+      wait_clk(100);
+      foreach (addrs[i]) ahb_read(addrs[i], previous[i]);
+      note($sformatf("%s: before rst_n STATUS %h, counts %0d %0d %0d, CE %0d %0d %0d, L2_HELD %0d", what, previous[0],
+                     previous[1], previous[2], previous[3], previous[4], previous[5], previous[6], previous[7]));
+      if (previous[0][0] !== 1'b1 || previous[0][KIND_LOAD_MISMATCH] !== 1'b1 || previous[0][9] !== 1'b1)
+        fail($sformatf("%s: STATUS %h before rst_n, expected fault, kind %0d and configured", what, previous[0],
+                       KIND_LOAD_MISMATCH));
+      for (int i = 1; i < 7; i++)
+        if (previous[i] == 0) fail($sformatf("%s: %s reads 0 before rst_n, so its reset cannot show", what, names[i]));
+      if (previous[7] !== 32'(l2.held) || l2.held == 0)
+        fail($sformatf("%s: L2_HELD %0d before rst_n, the L2 holds %0d", what, previous[7], l2.held));
+
+      // reads from before the fall to the rise
+      start = cycle;
+      fork
+        pulse_rst(low_cycles, 0);
+        while (rst_fall_cycle < start || !rst_n) begin
+          ahb_op ops[$];
+          foreach (addrs[i]) ops.push_back(make_op(0, addrs[i]));
+          ahb_run(ops);
+          foreach (ops[i]) begin
+            int age = ops[i].sample_cycle - rst_fall_cycle;
+            logic [31:0] expect_value = (i == 7) ? 32'(l2.held) : 32'h0;
+            if (rst_fall_cycle < start || ops[i].sample_cycle >= rst_fall_cycle + low_cycles) continue;
+            if (ops[i].rdata !== expect_value) last_stale = max2(last_stale, age);
+            if (age < SETTLED) continue;
+            late_reads++;
+            if (ops[i].rdata !== expect_value) begin
+              wrong[i]++;
+              if (first_wrong[i] < 0) begin
+                first_wrong[i] = age;
+                wrong_value[i] = ops[i].rdata;
+              end
+            end
+          end
+        end
+      join
+      note($sformatf("%s: %0d reads from %0d cycles after rst_n fell, last read other than the reset state at %0d",
+                     what, late_reads, SETTLED, last_stale));
+      if (late_reads < 8 * 3)
+        fail($sformatf("%s: only %0d register reads while rst_n was low", what, late_reads));
+      foreach (addrs[i])
+        if (wrong[i] > 0)
+          fail($sformatf("%s: %s reads %h %0d cycles after rst_n fell, expected %h (reset state), %0d such reads", what,
+                         names[i], wrong_value[i], first_wrong[i], (i == 7) ? 32'(l2.held) : 32'h0, wrong[i]));
+
+      // traffic again
+      l2.stalled = 0;
+      trail_buffer.stalled = 0;
+      wait_configured();
+      short_burst({what, " after rst_n"}, 20);
+      check_quiet({what, " after rst_n"});
+    endtask
+
+    task test_reset_status();
+      int lengths[3] = '{150, 128, 170};
+      note("status read throughout rst_n");
+      for (int round = 0; round < 3; round++) begin
+        wait_hclk(2 * round);
+        status_round(round, lengths[round]);
+      end
+    endtask
+
+    // An arming write while rst_n is low applies to the first entry written
+    // after the reset, once. Two flipped bits show which entry took it.
+    task arm_round(string what, int queue, int low_cycles, int write_from, bit twice);
+      logic [31:0] word = regs.inject_word(queue, 4 + write_from % 50, 90 - write_from % 30, 1);
+      logic [31:0] other = regs.inject_word(Q_LVQ, 30, 31, 1);
+      logic [127:0] flip = '0;
+      int width = (queue == Q_BOQ) ? 64 : 128;
+      int write_cycle = -1;
+      flip[(4 + write_from % 50) % width] = 1'b1;
+      flip[(90 - write_from % 30) % width] = 1'b1;
+
+      // arm while rst_n is low
+      fork
+        pulse_rst(low_cycles, 0);
+        begin
+          while (rst_n) @(posedge clk);
+          while (cycle < rst_fall_cycle + write_from) @(posedge clk);
+          if (twice) ahb_write(REG_INJECT, other);
+          ahb_write(REG_INJECT, word);
+          write_cycle = cycle;
+          if (cycle + 12 < rst_fall_cycle + low_cycles) expect_read(REG_INJECT, word, {what, " INJECT during rst_n"});
+        end
+      join
+      model.arm_injection(queue, flip);
+      note($sformatf("%s: INJECT %h written %0d cycles after rst_n fell and %0d before it rose", what, word,
+                     write_cycle - rst_fall_cycle, rst_rise_cycle - write_cycle));
+      if (write_cycle >= rst_rise_cycle)
+        fail($sformatf("%s: INJECT written %0d cycles after rst_n rose, meant while it is low", what,
+                       write_cycle - rst_rise_cycle));
+
+      // armed until an entry is written
+      expect_read(REG_INJECT, word, {what, " INJECT after rst_n"});
+      wait_configured();
+      wait_clk(30);
+      expect_read(REG_INJECT, word, {what, " INJECT before traffic"});
+
+      // the first entry takes both bits and no other entry does
+      full_rate();
+      min_lead[P_TLD] = 4;
+      min_lead[P_TST] = 6;
+      case (queue)
+        Q_LVQ:   add_loads(6);
+        Q_BOQ:   add_branches(6);
+        default: add_stores(6);
+      endcase
+      if (twice) add_loads(6);
+      wait_fault(what);
+      drain(300, what);
+      expect_injection_done(what);
+      foreach (model.events[i])
+        note($sformatf("%s: fault kind %0d on entry %0d", what, model.events[i].record.kind,
+                       model.events[i].record.seq));
+      if (model.events.size() != 1)
+        fail($sformatf("%s: %0d faults after the reset, expected one on the first entry", what, model.events.size()));
+    endtask
+
+    // An arming write in the last cycles before rst_n falls may be cancelled
+    // or applied to the first entry after the reset, but not both or twice.
+    task arm_before_fall(int round, int distance, int low_cycles);
+      logic [31:0] word = regs.inject_word(Q_LVQ, 20 + distance, 0, 0);
+      logic [31:0] first_count;
+      logic [31:0] later_count;
+      logic [31:0] value;
+      int write_cycle;
+      string what = $sformatf("edge round %0d", round);
+
+      ahb_write(REG_INJECT, word);
+      write_cycle = cycle;
+      wait_clk(distance - 1);
+      pulse_rst(low_cycles);
+      note($sformatf("%s: INJECT %h written %0d cycles before rst_n fell", what, word, rst_fall_cycle - write_cycle));
+
+      // one load, then more
+      full_rate();
+      min_lead[P_TLD] = 4;
+      add_loads(1);
+      drain(200, {what, " first load"});
+      wait_clk(60);
+      ahb_read(REG_LVQ_CE, first_count);
+      ahb_read(REG_INJECT, value);
+      if (value[31]) fail($sformatf("%s: INJECT %h still armed after the first load", what, value));
+      add_loads(6);
+      drain(200, {what, " later loads"});
+      wait_clk(60);
+      ahb_read(REG_LVQ_CE, later_count);
+      if (first_count == 1) note($sformatf("%s: applied to the first load after the reset", what));
+      else note($sformatf("%s: cancelled", what));
+      if (first_count > 1 || later_count != first_count)
+        fail($sformatf("%s: LVQ_CE %0d after the first load and %0d after six more, expected 0 or 1 for both", what,
+                       first_count, later_count));
+      if (rst_fall_cycle - write_cycle >= 24 && first_count != 0)
+        fail($sformatf("%s: applied after the reset though written %0d cycles before it", what,
+                       rst_fall_cycle - write_cycle));
+      model.ce_count[Q_LVQ] += int'(first_count[15:0]);
+      regs.inject_armed = 0;
+    endtask
+
+    task test_reset_inject();
+      int distances[9] = '{1, 2, 3, 4, 5, 7, 10, 15, 23};
+      note("INJECT armed while rst_n is low");
+      arm_round("LVQ, early", Q_LVQ, 40, 1, 0);
+      arm_round("BOQ, early", Q_BOQ, 56, 3, 0);
+      arm_round("LVQ, middle", Q_LVQ, 60, 30, 0);
+      arm_round("SCB, middle", Q_SCB, 48, 22, 0);
+      arm_round("BOQ, replacing an LVQ arming in the middle", Q_BOQ, 70, 31, 1);
+      arm_round("LVQ, late", Q_LVQ, 50, 50 - 9, 0);
+      arm_round("BOQ, late", Q_BOQ, 64, 64 - 8, 0);
+      arm_round("SCB, late", Q_SCB, 80, 80 - 7, 0);
+      pulse_rst(20);
+      check_quiet("armed in rst_n");
+
+      note("INJECT armed in the last cycles before rst_n falls");
+      foreach (distances[i]) arm_before_fall(i, distances[i], 30);
+      check_quiet("reset_inject end");
+    endtask
+
     // ------------------------------------------------------------------
     // records behind a full log
 
@@ -3399,6 +3767,9 @@ module donkey_chk_tb;
         "link":         sequences.test_link();
         "link_reset":   sequences.test_link_reset();
         "reset_config": sequences.test_reset_config();
+        "reset_write":  sequences.test_reset_write();
+        "reset_status": sequences.test_reset_status();
+        "reset_inject": sequences.test_reset_inject();
         "inject_poll":  sequences.test_inject_poll();
         "waiting_record": sequences.test_waiting_record();
         "band_meeting": sequences.test_band_meeting();

@@ -1668,6 +1668,46 @@ module donkey_chk_tb;
         fail($sformatf("%s: release path not at two a cycle when the fault was found", what));
     endtask
 
+    // The stores behind a store fault are neither compared nor freed, so they
+    // stay in SCB_COUNT and count against the SCB limit. An SCB error behind
+    // them never becomes the oldest unreleased entry, so its kind stays clear.
+    task frozen_occupancy();
+      string what = "stores behind a store mismatch";
+      int limit = 24;
+      int freed;
+      int filled;
+      fault_case(what);
+      l2.stalled = 0;
+      ahb_write(REG_SCB_LIMIT, 32'(limit));
+
+      // mismatch with four matching stores behind it
+      add_stores(12, 1);
+      trail_st_prog[7].addr[9] ^= 1'b1;
+      wait_fault(what);
+      freed = model.freeze_index + 1;
+
+      // uncorrectable entry next, then leading stores past the limit
+      inject(Q_SCB, 5, 100);
+      send_limit[P_TST] = 12;
+      exact_base[Q_SCB] = freed;
+      exact_ready[Q_SCB] = 1;
+      add_stores(limit + 10);
+      wait_clk(40);
+      exact_ready[Q_SCB] = 0;
+      wait_applied(what);
+      filled = sent[P_ST] - freed;
+      note($sformatf("%s: %0d stores held after the fault at store %0d", what, filled, freed - 1));
+      if (filled > limit || filled < limit - 5)
+        fail($sformatf("%s: SCB holds %0d stores after the fault, expected %0d to %0d", what, filled, limit - 5,
+                       limit));
+
+      // occupancy and kinds once settled
+      check_record(what);
+      check_quiet(what);
+      expect_read(REG_SCB_COUNT, 32'(model.store_lead_count - freed), {what, " SCB_COUNT"});
+      ahb_write(REG_SCB_LIMIT, 32'd256);
+    endtask
+
     task test_store_faults();
       full_rate();
       add_stores(12, 1);
@@ -1676,6 +1716,7 @@ module donkey_chk_tb;
       store_fault_case("store mismatch on lane 1", 20, 15);
       store_fault_case("store mismatch on both lanes", 24, 20, 21);
       store_fault_case("back-to-back store mismatches", 20, 6, 7, 8);
+      frozen_occupancy();
       pulse_rst(20);
       l2.stalled = 0;
       credit_audit("store faults");

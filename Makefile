@@ -11,6 +11,15 @@ STAMP := python3 scripts/stamp.py
 DESIGN_FILES ?= $(shell python3 scripts/rtl_files.py)
 export DESIGN_FILES
 
+# Synthesis maps the freeze's configuration bridge, and a netlist change
+# makes it the RTL's. A resynthesis of any RTL change maps the whole flat
+# netlist afresh, which moved the SCB release loop by 77 ps at global
+# routing (run 037).
+FREEZE_PATCH := eco/rst_crossing.patch
+NETLIST_ECO := eco/rst_crossing.py
+FREEZE_BRIDGE := $(BUILD)/freeze/cfg_bridge.sv
+SYNTH_FILES = $(patsubst rtl/cfg_bridge.sv,$(FREEZE_BRIDGE),$(DESIGN_FILES))
+
 LIBRARY := flow/donkey_chk/setup.tcl flow/lib/libs.tcl flow/lib/stage.tcl flow/lib/floorplan.tcl flow/lib/report.tcl flow/lib/layer_rc.tcl \
   flow/lib/spares.tcl flow/lib/eco_swap.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
@@ -41,7 +50,8 @@ gds: $(BUILD)/6_final.gds
 
 # stamps: each holds a hash of its stage's inputs and changes only with them
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ $(DESIGN_FILES) flow/donkey_chk/synth.tcl $(LIBRARY) scripts/synth_report.py
+	@$(STAMP) $@ $(DESIGN_FILES) $(FREEZE_PATCH) $(NETLIST_ECO) flow/donkey_chk/synth.tcl $(LIBRARY) \
+	  scripts/synth_report.py
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) $(BUILD)/reports/synth_area.txt flow/donkey_chk/floorplan.tcl flow/donkey_chk/pdn.tcl \
@@ -76,7 +86,9 @@ $(STAMPS)/gds.sha: $(BUILD)/6_final.odb FORCE
 
 # stages
 $(NETLIST): $(STAMPS)/synth.sha
-	$(STAGE) synth $(YOSYS) -c flow/donkey_chk/synth.tcl
+	@mkdir -p $(dir $(FREEZE_BRIDGE))
+	patch -R -s -o - rtl/cfg_bridge.sv $(FREEZE_PATCH) > $(FREEZE_BRIDGE)
+	SYNTH_FILES="$(SYNTH_FILES)" NETLIST_ECO=$(NETLIST_ECO) $(STAGE) synth $(YOSYS) -c flow/donkey_chk/synth.tcl
 	python3 scripts/synth_report.py --stat $(BUILD)/reports/synth_stat.json --macro fakeregfile_128x64 \
 	  --out $(BUILD)/reports/synth_area.txt $(SYNTH_LIBS)
 

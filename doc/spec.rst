@@ -389,9 +389,11 @@ The bank count sets how far the leading thread may run ahead: 128 loads a bank, 
 RTL freeze
 ----------
 
-The RTL is frozen at five banks, with the outline derived below. The first routed design (run 006) failed sign-off only on physical checks, and the benches reach 99.6% of the RTL's lines and 98.8% of its branches. A later change to the RTL, the bank count or the outline needs a reason from a report, a review finding or a failing test, and the landing checks run coverage from the freeze on. Two changes came since, each from a failing test: ``INJECT`` bit 31 (run 010), and the ``clk`` side of the configuration and status handshakes, which ``rst_n`` no longer resets (release 1.6).
+The RTL is frozen at five banks, with the outline derived below. The first routed design (run 006) failed sign-off only on physical checks, and the benches reach 99.6% of the RTL's lines and 98.8% of its branches. A later change to the RTL, the bank count or the outline needs a reason from a report, a review finding or a failing test, and the landing checks run coverage from the freeze on. Two changes came since, each from a failing test: ``INJECT`` bit 31 (run 010), and the ``clk`` side of the configuration and status handshakes, which ``rst_n`` does not reset (release 1.6).
 
-The outline comes from the synthesis report at the freeze, 52% starting utilization and an aspect ratio of 5. The floorplan script places these numbers, derives them again from the cell area at the freeze, and stops when the two differ. A netlist from a later RTL change keeps the outline. Synthesis maps the flat netlist afresh for any change, which moves the cell area by tens of um2 however small the change is, so the floorplan script and the cell-target check only hold such a netlist to within 1 point of 52%.
+The outline comes from the synthesis report at the freeze, 52% starting utilization and an aspect ratio of 5. The floorplan script places these numbers and derives them again from the current report, and it stops when the two differ by more than one grid step (0.432 um across, 0.27 um up).
+
+Synthesis maps the whole flat netlist afresh for any RTL change, however small. Mapped so, the handshake change gave 26.4 um2 more cells, 52.14% of the frozen outline, and the SCB release loop at global routing moved from +50.2 to -27.3 ps at 952 ps (run 037). The handshake change is therefore made on the netlist. Synthesis maps the configuration bridge as it was before the change (the change is kept as a patch, ``eco/rst_crossing.patch``, and taken back from a copy of the RTL), which gives release 1.5's netlist byte for byte. A netlist edit (``eco/rst_crossing.py``) then resets the clk side of both handshakes with ``hresetn`` alone, adds the waiting arming register and its gates, and shows that register in the snapshot. Sign-off proves the final netlist equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +401,7 @@ The outline comes from the synthesis report at the freeze, 52% starting utilizat
    * - Figure
      - Value
    * - Standard-cell area at the freeze
-     - 6,089.5 um2 (6,117.5 um2 after the ``INJECT`` change, 6,143.9 um2 after the handshake change)
+     - 6,089.5 um2 (6,117.5 um2 after the ``INJECT`` change, 6,118.2 um2 after the handshake change)
    * - Macro area, 16 x 8.36 x 33.6 um
      - 4,494.3 um2
    * - Core area at 52%
@@ -411,7 +413,7 @@ The outline comes from the synthesis report at the freeze, 52% starting utilizat
    * - Die, with a 2.16 um margin on each side
      - 68.256 x 323.460 um (22,078.1 um2)
    * - Starting utilization, frozen outline
-     - 51.87% (52.01% after the ``INJECT`` change, 52.14% after the handshake change)
+     - 51.87% (52.01% after the ``INJECT`` change and after the handshake change)
 
 Floorplan
 =========
@@ -480,7 +482,7 @@ A cluster holds 13 spares and 2 ties, 15 cells of 2.0 um2 in two rows about 3.7 
 
 The spares are fixed instances named ``spare_CLUSTER_CELL`` (for example ``spare_w03_inv_0``), with clusters ``w00`` to ``w12`` and ``e00`` to ``e12`` from the south up each channel, ``s00``, ``n00``, ``f00`` and ``f01``. Their tie nets are ``spare_CLUSTER_lo`` and ``spare_CLUSTER_hi``. They are placed after the register block is fenced and before global placement, so the logic is placed round them. Every output is open. Each gate, tie cell and tie net has dont_touch, so that no repair, resizing or buffering changes it. The spare flip-flops have none, because a dont_touch flip-flop stops the tree builder. Their clock is tied low, so they are in no clock tree and no scan chain, and the placement check fails if a spare is in a chain. On the final database the spare check compares every spare with this plan (master, place, orientation, fixed status, dont_touch, tie connections and open outputs) and measures the distance from each register to the nearest cluster.
 
-The starting utilization counts the synthesized cells only, so the spares do not move the outline. The spares count in the final utilization and in every cell figure of the layout.
+The starting utilization stays the synthesized figure that fixed the outline (52.01%), so the outline does not move. The spares count in the final utilization and in every cell figure of the layout.
 
 Late changes
 ------------

@@ -88,20 +88,24 @@ if {$slvt_pct > [dict get $targets slvt_max_pct]} {
 }
 
 # check the starting utilization
-# The outline was fixed at RTL freeze, and a netlist from a later RTL change
-# keeps it, so the netlist must fill it to within 1 point of the target.
+# The floorplan snaps the core width to the placement grid and its height to
+# the row height, so the utilization may miss the target by the area of half
+# a step in each direction.
 puts "cell_targets: \[2/3\] starting utilization"
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set cell_area [synth_figure stdcell_area_um2]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [dict get $targets start_utilization_pct]
+set tolerance [expr {$target * ($grid_x / 2 / $core_width + $row_height / 2 / $core_height)}]
 puts [format "cell_targets:   cells %.3f um2 from %s, macros %.3f um2, core %.3f um2" \
   $cell_area $synth_area_file $macro_area [expr {$core_width * $core_height}]]
-puts [format "cell_targets:   %.2f%% against %.1f%% within 1 point" $utilization $target]
-if {abs($utilization - $target) > 1.0} {
-  fail [format "starting utilization %.2f%% is more than 1 point from %.1f%%" $utilization $target]
+puts [format "cell_targets:   %.2f%% against %.1f%% within %.2f points (half of %.3f um in width and %.3f um in height)" \
+  $utilization $target $tolerance $grid_x $row_height]
+if {abs($utilization - $target) > $tolerance} {
+  fail [format "starting utilization %.2f%% is more than %.2f points from %.1f%%" $utilization $tolerance $target]
 }
 
 # report the final utilization, spares counted

@@ -34,13 +34,10 @@ if {![info exists ::env(CLK_PERIOD_PS)]} {
 }
 
 # floorplan
-# The outline was fixed at RTL freeze from that synthesis's cell area. The
-# floorplan derives it again from that figure and stops when the two
-# disagree. A netlist from a later RTL change keeps the outline and must
-# fill it to within 1 point of the starting utilization.
+# The outline was fixed at RTL freeze. The floorplan derives it again from
+# the synthesis report and stops when the two disagree.
 set core_width 63.936
 set core_height 319.140
-set freeze_cell_area 6089.5
 set start_utilization 0.52
 set aspect_ratio 5.0
 set core_margin 2.16

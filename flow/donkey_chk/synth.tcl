@@ -7,7 +7,7 @@ source flow/lib/libs.tcl
 set out_dir $build_dir/synth
 set report_dir $build_dir/reports
 file mkdir $out_dir $report_dir
-set rtl_files $::env(DESIGN_FILES)
+set rtl_files $::env(SYNTH_FILES)
 
 # read cells and macros as black boxes
 set synth_libs [lib_files ss $synth_vts]
@@ -59,6 +59,16 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf {*}$min_buffer
+
+# change the freeze netlist as the RTL was changed after it
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.freeze.v
+exec python3 $::env(NETLIST_ECO) $out_dir/$design.freeze.v $out_dir/$design.eco.v >@ stdout
+design -reset
+foreach lib $cell_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+read_verilog $out_dir/$design.eco.v
+hierarchy -check -top $design
 
 # check and report
 tee -o $report_dir/synth_check.txt check

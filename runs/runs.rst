@@ -340,3 +340,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,002
      - release 1.5
+   * - 037
+     - global route at 952 ps, then stopped; the handshake change resynthesized
+     - -27.3 at 952 ps (estimate)
+     - -140.1
+     - +6.0
+     - 0
+     - -
+     - 8,173
+     - resynthesis moved the whole flat netlist (52.14% starting utilization) and the SCB release loop by 77 ps at global routing

@@ -174,7 +174,7 @@ Both resets are active low and used synchronously, so both clocks must run while
 
 ``l2_link_rst_n`` resets the link to the L2 slice and is asserted together with the L2 slice's own reset. It must be low only while ``rst_n`` is low, for at least 2 cycles, starting no earlier than 4 cycles after ``rst_n`` falls and ending at least 4 cycles before ``rst_n`` rises. A shorter or earlier pulse can let a store that the block has already taken reach a freshly reset L2. The rule is derived in the specification, section *Credits*, *L2 link*.
 
-At power-on, start both clocks, hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths, and place an ``l2_link_rst_n`` pulse inside ``rst_n`` by the rule above. The count of credits that the L2 holds has no other reset, so the pulse is needed at every power-on and after every scan test. The trailing core's branch-outcome buffer must be reset by the same ``rst_n``. After ``rst_n`` rises, the leading readies stay low until the block has been configured, within 40 ``clk`` cycles with ``hclk`` running and ``hresetn`` high.
+At power-on, start both clocks, hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths, and place an ``l2_link_rst_n`` pulse inside ``rst_n`` by the rule above. The count of credits that the L2 holds has no other reset, so the pulse is needed at every power-on and after every scan test. The trailing core's branch-outcome buffer must be reset by the same ``rst_n``. After ``rst_n`` rises, the leading readies stay low until the block has been configured, within 40 ``clk`` cycles with ``hclk`` running and ``hresetn`` high. The register block keeps working while ``rst_n`` is low, so recovery software can change the enables and limits during the reset: every write made at least 24 ``clk`` cycles before ``rst_n`` rises is in the configuration that the block takes after it.
 
 Port timing
 ===========

@@ -436,7 +436,7 @@ The outline is fixed from 52% starting utilization: synthesized cell area plus m
 
 The register block is fenced because the placer, left free, pulled it to the middle of the strip toward the log unit, where the AHB-Lite input paths from the south pins to the read data kept only 31 ps at SS (run 007). Its fence takes its flip-flops by name and the logic in their fan-in, at about half the fence's area.
 
-The 45 registers of the SCB release loop are fenced together in a 15.12 x 4.32 um box of the east channel beside LVQ bank 1, between the trailing queue below and the head window above. They are the heads and counts of the head window and the trailing queue, the head sequence number, the L2 credit count and the link, freeze and copy flags. Each of them feeds the release decision and takes it back in the same cycle. Left free, the placer spread them over 120 um of the east channel and the south end of the west channel, and at 952 ps the loop's worst path carried about 440 um of wire and missed by 87 ps at placement (run 029). Only the registers are fenced, and the release logic gathers round the fence.
+The 49 registers of the SCB release loop are fenced together in a 15.12 x 4.32 um box of the east channel beside LVQ bank 1, between the trailing queue below and the head window above. They are the heads and counts of the head window and the trailing queue, the window's claim count, the head sequence number, the L2 credit count and the link, freeze and copy flags. Each of them takes the release decision back in the same cycle, and all but the claim count also feed it. Left out of the box, the claim count was placed 100 um north of it on another branch of the tree and was the worst endpoint at 952 ps (run 038). Left free, the placer spread them over 120 um of the east channel and the south end of the west channel, and at 952 ps the loop's worst path carried about 440 um of wire and missed by 87 ps at placement (run 029). Only the registers are fenced, and the release logic gathers round the fence.
 
 The leading core's retire pins sit at the south end of the west edge and the trailing core's replay port at the north end of the east edge. The trailing core is the same core mirrored, so its retire port, which carries its stores, sits at the south end of the east edge. Both pin orders are files that the flow places from.
 

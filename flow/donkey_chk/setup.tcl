@@ -57,7 +57,7 @@ set register_block_fence {14.04 2.16 54.0 17.28}
 # The registers of the SCB release loop are fenced together in the east
 # channel beside LVQ bank 1, between the trailing queue below and the head
 # window above, where the compare lies.
-set scb_loop_registers {^u_scb\.(fifo_head_q|window_head_q|fifo_count_q|window_count_q|head_seq_q|credit_q|link_ready_q|frozen_q|copy_a_q|copy_b_q|copy_b_present_q)}
+set scb_loop_registers {^u_scb\.(fifo_head_q|window_head_q|fifo_count_q|window_count_q|window_claim_q|head_seq_q|credit_q|link_ready_q|frozen_q|copy_a_q|copy_b_q|copy_b_present_q)}
 set scb_loop_fence {45.36 143.64 60.48 147.96}
 
 # pins

@@ -349,3 +349,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - -
      - 8,173
      - resynthesis moved the whole flat netlist (52.14% starting utilization) and the SCB release loop by 77 ps at global routing
+   * - 038
+     - sign-off of both grades, clean checkout, the handshake change on the freeze netlist
+     - +43.4 (-4.6 at 952 ps)
+     - 0 (-4.6 at 952 ps)
+     - +5.1
+     - 0
+     - 0
+     - 8,018
+     - SIGNOFF FAIL at both grades: one pin 4% over its capacitance limit, and the claim count 4.6 ps short at 952 ps

@@ -49,11 +49,11 @@ latency-fails: $(LATENCY_BENCHES)
 	$(LATENCY_BENCH_RUN) $(LATENCY_DIR)/base/workload.log $(LATENCY_DIR)/base/obj/bench $(LATENCY_PLUSARGS) \
 	  || failed=1; \
 	echo "latency: load path $(LATENCY_STAGES) cycles late, must fail"; \
-	$(LATENCY_RUN) python3 scripts/expect_failure.py --says "trail_lv value 0 in cycle 108, expected in cycle 106" -- \
+	$(LATENCY_RUN) python3 scripts/expect_failure.py --says "trail_lv value 0 in cycle 112, expected in cycle 110" -- \
 	  $(LATENCY_BENCH_RUN) $(LATENCY_DIR)/load/workload.log $(LATENCY_DIR)/load/obj/bench $(LATENCY_PLUSARGS) \
 	  || failed=1; \
 	echo "latency: store path $(LATENCY_STAGES) cycles late, must fail"; \
-	$(LATENCY_RUN) python3 scripts/expect_failure.py --says "store 0 left in cycle 106, expected in cycle 104" -- \
+	$(LATENCY_RUN) python3 scripts/expect_failure.py --says "store 0 left in cycle 110, expected in cycle 108" -- \
 	  $(LATENCY_BENCH_RUN) $(LATENCY_DIR)/store/workload.log $(LATENCY_DIR)/store/obj/bench $(LATENCY_PLUSARGS) \
 	  || failed=1; \
 	echo "latency: runs finished in $$(( $$(date +%s) - start )) s, exit $$failed"; \

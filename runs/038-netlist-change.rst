@@ -26,6 +26,12 @@ Sign-off proved the final netlist equal to the RTL (``rtl``) and to the edited s
     FAIL  slack        35 of 36 items passed
             fail setup/func/SS: -0.004593 ns (at least 0), u_scb.window_head_q[0]$_SDFFE_PN1P_/QN to u_scb.window_claim_q[0]$_SDFF_PN0_/D
 
+Of the own checks, all passed but two. ``clock-slew`` found two clock pins over the 60 ps limit at SS, at the west cell of one of the log unit's clock gates::
+
+    clock_slew: FAIL donkey_chk ss func clk: worst 63.1 ps at u_log.u_b_icg.u_cell_west/CLK (gate), 2 of 10450 pins over the 60.0 ps limit
+
+``latency-fails`` failed because its expected messages name exact cycles: with the handshakes running through ``rst_n``, the bench's first configuration, and so its workload, came 4 cycles later, and the late copies failed on ``trail_lv value 0 in cycle 112, expected in cycle 110`` instead of cycles 108 and 106. Commit f02d31e moves the expected messages, and the check then passed on this build.
+
 The capacitance miss is one AOI21x1 that drives a two-pin net of about 85 um, from the east channel beside SCB bank 0 (y = 55 um) to a buffer at y = 132 um. The net is under the 100 um at which global routing repairs against its wide margin, and extraction read 4% over the cell's 23.04 fF limit. The swap stage cannot mend it, because every flavour of the cell has the same limit.
 
 The grade's setup miss ends at the head window's claim count, ``u_scb.window_claim_q``, which was placed at y = 247 to 255 um, 100 um north of the loop's fence, on another branch of the clock tree. Its clock arrived 51 ps before the launching head register's. The claim count takes the release decision back in the same cycle, like the fenced registers, so commit 4770d72 fences it with them (run 039).

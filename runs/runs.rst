@@ -357,4 +357,4 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 0
      - 8,018
-     - SIGNOFF FAIL at both grades: one pin 4% over its capacitance limit, and the claim count 4.6 ps short at 952 ps
+     - SIGNOFF FAIL at both grades: one pin 4% over its capacitance limit, and the claim count 4.6 ps short at 952 ps; own clock slew 63.1 ps at one clock gate

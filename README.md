@@ -6,7 +6,9 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 ![layout by unit, with the pins by edge](runs/images/layout.png)
 
-The design is signed off as release 1.5, at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps. Run 035, one `make signoff` from a clean checkout of commit 68c8c42 beside the locked limits, gives SIGNOFF PASS with the block's configuration and with the grade's, and every one of the project's own checks passes. The `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS, with the lock and the record checked, and the hand-off folder was rebuilt from commit 48b3160. Release 1.5 keeps the RTL, the synthesized netlist, the bank count, the outline, the pin orders, the fences and the spare clusters of 1.4. Its swap stage on the routed design now repairs up to its margins of 25 ps of setup and 5 ps of hold, which took 27 threshold-voltage swaps, and the bench gains the error log's meeting cases (`waiting_record` and `band_meeting`, review cases R33 and R34). The trial metal-only ECO of 1.3 (runs 025 and 028) is 1.3's record and was not run again. The commits after 68c8c42 change only records and documents.
+The signed-off release is 1.5 (commit 68c8c42), at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 035, one `make signoff` from a clean checkout, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS with the lock and the record checked.
+
+The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. These misses stand in `tb/pending`. Commit 4770d72 fences the claim count with the SCB release loop, and its layout (run 039) had not finished when this was written. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 
@@ -18,10 +20,11 @@ The design is signed off as release 1.5, at 1.0 GHz and in its 1.05 GHz speed gr
 | 1.3 | 203c524 | 026, 027 | SIGNOFF PASS, every own check passing | 30 spare clusters in the base layers, the swap stage repairing to 25 ps of setup, clock-wire repeaters of BUFx12f, and a trial metal-only ECO (not released) |
 | 1.4 | 143da1e (layout), 16e165f (grade configuration) | 031, 032, 033 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the 1.05 GHz grade from the same layout, built at 952 ps; the SCB release loop's registers fenced together, near-critical paths swapped to SLVT, delay cells' long nets repaired to the wide margin |
 | 1.5 | 68c8c42 | 035, 036 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the swap stage on the routed design held to its margins (27 swaps, hold at FF from +2.2 to +5.0 ps); the error log's meeting cases in the bench |
+| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (claim count fenced) | 037, 038 | SIGNOFF FAIL at both grades (run 038): one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
 
 ## Targets
 
-Figures come from run 035, as measured by `signoff run` and the project's own checks on the final database. Figures that rest on the macros' typical-only timing view are estimates. Release 1.4's figures (runs 031 and 032) are in parentheses.
+The table gives release 1.5, the signed-off release: figures come from run 035, as measured by `signoff run` and the project's own checks on the final database, with release 1.4's (runs 031 and 032) in parentheses. The latency figures at short leads come from the bench's `lead` run on release 1.6's RTL, whose pipelines are 1.5's. Figures that rest on the macros' typical-only timing view are estimates.
 
 | Target | Specification | 1.0 GHz | 1.05 GHz | Run |
 |---|---|---|---|---|
@@ -45,13 +48,29 @@ Figures come from run 035, as measured by `signoff run` and the project's own ch
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (100%, 95%) | as at 1.0 GHz | 035 |
 | DRC, LVS | no class beyond a stock block; clean | 0 markers beyond a stock block; LVS passes | as at 1.0 GHz | 035 |
 
+Release 1.6's run 038 (commit f851c9f), against release 1.5's run 035:
+
+| Figure | Run 035 | Run 038 |
+|---|---|---|
+| Setup at SS, 1.0 GHz and 1.05 GHz (ps) | +56.2, +25.1 | +43.4, -4.6 (miss) |
+| Hold at SS and FF (ps) | +18.9, +5.0 | +21.3, +5.1 |
+| Capacitance | no pin over | one pin 4% over: `_45494_/Y`, 24.02 fF against 23.04 fF (miss) |
+| Own clock-tree slew at SS (ps) | 51.6 on `clk`, 54.1 on `hclk` | 63.1 on `clk` at one clock gate (miss), 53.8 on `hclk` |
+| Synthesized cells and area, starting utilization | 47,520, 6,117.5 um2, 52.01% | 47,526, 6,118.2 um2, 52.01% |
+| Placed cells, SLVT share | 57,972, 6.05% | 58,053, 6.64% |
+| Power at TT, 1.0 GHz and 1.05 GHz (mW, estimate) | 161.2, 167.5 | 162.1, 168.5 |
+| IR drop, 1.0 GHz and 1.05 GHz (estimate) | 1.46%, 1.51% | 1.46%, 1.51% |
+| Port registers about the mean arrival (ps) | 36.5 | 41.7 |
+| Coverage, mutants | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% |
+| Equivalence to the RTL, bench in gate simulation | pass | pass |
+
 The correlation of the global-route estimate with sign-off's extraction, measured net by net on the worst 50 setup paths at SS of the final database (`make net-correlation`), reads the estimate 33.5 ps high on average in release 1.3 (standard deviation 10.3 ps, -4.2 to +46.2 ps), against 30.1 ps in release 1.2. Nets of 20 loads or more and nets over 100 um carry 63 to 92% of the gap, and nets that cross the macro column almost none. The cause is in the routed wires, not in the layer values: sign-off's extraction lumps the coupling of a long straight run at its far end, and a routed tree to many loads has about 2.5 times the vias of its guide. A refit of the layer RC on release 1.2 moved the gap by 4 ps, so the estimate and its margins (50 ps of setup, 40% of slew) stay as they are. The figure of +49.4 ps that release 1.2's global routing printed was read from stale delays; read afresh it is +33.9 ps.
 
 ## What is closed and open
 
 Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
 
-Open: nothing in `tb/pending`.
+Open: release 1.6's sign-off. `tb/pending` lists run 038's misses with their figures: one pin's capacitance at both grades, setup at 952 ps at the claim count, and the own clock-slew check at one clock gate.
 
 Known weaknesses, not sign-off misses:
 

@@ -358,3 +358,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,018
      - SIGNOFF FAIL at both grades: one pin 4% over its capacitance limit, and the claim count 4.6 ps short at 952 ps; own clock slew 63.1 ps at one clock gate
+   * - 039
+     - swap stage, GDS and sign-off of both grades, clean checkout, the claim count fenced
+     - +73.5 (+25.5 at 952 ps)
+     - 0
+     - -2.5
+     - 0
+     - 0
+     - 8,006
+     - the fence mends setup at 952 ps; one input of the leading core's load data misses hold at FF by 2.5 ps

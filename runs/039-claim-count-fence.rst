@@ -19,7 +19,16 @@ Hold at FF now misses. Repair at global routing left one endpoint at -6.8 ps, an
     Startpoint: lead_ld_data[73] (input port clocked by clk)
     Endpoint: u_retire.ld_data_q[73]$_DFF_P_
 
-The path is the pin, one hold buffer (BUFx2) and the input buffer, both RVT already, into a port register whose clock arrives late on its branch. The swap stage had no slower flavour left to use and adds no cell, so the path stayed 2.5 ps short. The sign-off runs of this build had not ended when this record was written.
+The path is the pin, one hold buffer (BUFx2) and the input buffer, both RVT already, into a port register whose clock arrives late on its branch. The swap stage had no slower flavour left to use and adds no cell, so the path stayed short.
+
+The 1.0 GHz sign-off failed on that path alone. Every other check passed, capacitance and the equivalence proofs included::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002722 ns (at least 0), lead_ld_data[73] to u_retire.ld_data_q[73]$_DFF_P_/D; 1 of 17020 endpoints miss
+            fail hold/shift/FF: -0.000707 ns (at least 0), lead_ld_data[73] to u_retire.ld_data_q[73]$_DFF_P_/D; 1 of 17011 endpoints miss
+    SIGNOFF FAIL donkey_chk (not signed off): 27 passed; failed: slack
+
+At 1.0 GHz setup is +73.5 ps at SS, +244.7 at TT and +281.8 at FF, and the port registers sit within 38.3 ps of the mean arrival. The power is 161.4 mW and the IR drop 1.46% (estimates). The grade's sign-off run and the own checks had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1

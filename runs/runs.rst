@@ -362,8 +362,8 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - swap stage, GDS and sign-off of both grades, clean checkout, the claim count fenced
      - +73.5 (+25.5 at 952 ps)
      - 0
-     - -2.5
+     - -2.7
      - 0
      - 0
      - 8,006
-     - the fence mends setup at 952 ps; one input of the leading core's load data misses hold at FF by 2.5 ps
+     - the fence mends setup at 952 ps; SIGNOFF FAIL at 1.0 GHz on hold at FF alone, 2.7 ps at one input of the leading core's load data

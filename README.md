@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 The signed-off release is 1.5 (commit 68c8c42), at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 035, one `make signoff` from a clean checkout, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS with the lock and the record checked.
 
-The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. Commit 4770d72 fences the claim count with the SCB release loop. Its layout (run 039) reaches +25.5 ps of setup at 952 ps after the swap stage, but one input of the leading core's load data is left 2.5 ps short of hold at FF, which the swap stage cannot mend, and its sign-off runs had not ended when this was written. The misses of both runs stand in `tb/pending`. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
+The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. Commit 4770d72 fences the claim count with the SCB release loop. Its layout (run 039) reaches +25.5 ps of setup at 952 ps after the swap stage and has no capacitance miss, but one input of the leading core's load data misses hold at FF by 2.7 ps, which the swap stage cannot mend. Its 1.0 GHz sign-off gives SIGNOFF FAIL on that hold path alone, with the other 27 checks passing. The grade's sign-off run and the own checks on that build had not ended when this was written. The misses stand in `tb/pending`. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 
@@ -20,7 +20,7 @@ The main line carries release 1.6, which is not signed off. It resets the `clk` 
 | 1.3 | 203c524 | 026, 027 | SIGNOFF PASS, every own check passing | 30 spare clusters in the base layers, the swap stage repairing to 25 ps of setup, clock-wire repeaters of BUFx12f, and a trial metal-only ECO (not released) |
 | 1.4 | 143da1e (layout), 16e165f (grade configuration) | 031, 032, 033 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the 1.05 GHz grade from the same layout, built at 952 ps; the SCB release loop's registers fenced together, near-critical paths swapped to SLVT, delay cells' long nets repaired to the wide margin |
 | 1.5 | 68c8c42 | 035, 036 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the swap stage on the routed design held to its margins (27 swaps, hold at FF from +2.2 to +5.0 ps); the error log's meeting cases in the bench |
-| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced) | 037, 038, 039 | SIGNOFF FAIL at both grades in run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039 misses hold at FF by 2.5 ps at one input after the swap stage | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
+| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced) | 037, 038, 039 | SIGNOFF FAIL at both grades in run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039 fails at 1.0 GHz on hold at FF alone, 2.7 ps at one input | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
 
 ## Targets
 
@@ -48,21 +48,21 @@ The table gives release 1.5, the signed-off release: figures come from run 035, 
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (100%, 95%) | as at 1.0 GHz | 035 |
 | DRC, LVS | no class beyond a stock block; clean | 0 markers beyond a stock block; LVS passes | as at 1.0 GHz | 035 |
 
-Release 1.6's run 038 (commit f851c9f), against release 1.5's run 035:
+Release 1.6's runs 038 (commit f851c9f) and 039 (commit 4770d72), against release 1.5's run 035. Run 039's grade and own-check figures are from its swap stage, because those runs had not ended:
 
-| Figure | Run 035 | Run 038 |
-|---|---|---|
-| Setup at SS, 1.0 GHz and 1.05 GHz (ps) | +56.2, +25.1 | +43.4, -4.6 (miss) |
-| Hold at SS and FF (ps) | +18.9, +5.0 | +21.3, +5.1 |
-| Capacitance | no pin over | one pin 4% over: `_45494_/Y`, 24.02 fF against 23.04 fF (miss) |
-| Own clock-tree slew at SS (ps) | 51.6 on `clk`, 54.1 on `hclk` | 63.1 on `clk` at one clock gate (miss), 53.8 on `hclk` |
-| Synthesized cells and area, starting utilization | 47,520, 6,117.5 um2, 52.01% | 47,526, 6,118.2 um2, 52.01% |
-| Placed cells, SLVT share | 57,972, 6.05% | 58,053, 6.64% |
-| Power at TT, 1.0 GHz and 1.05 GHz (mW, estimate) | 161.2, 167.5 | 162.1, 168.5 |
-| IR drop, 1.0 GHz and 1.05 GHz (estimate) | 1.46%, 1.51% | 1.46%, 1.51% |
-| Port registers about the mean arrival (ps) | 36.5 | 41.7 |
-| Coverage, mutants | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% |
-| Equivalence to the RTL, bench in gate simulation | pass | pass |
+| Figure | Run 035 | Run 038 | Run 039 |
+|---|---|---|---|
+| Setup at SS, 1.0 GHz and 1.05 GHz (ps) | +56.2, +25.1 | +43.4, -4.6 (miss) | +73.5, +25.5 |
+| Hold at SS and FF (ps) | +18.9, +5.0 | +21.3, +5.1 | +14.4, -2.7 (miss) |
+| Capacitance | no pin over | one pin 4% over: `_45494_/Y`, 24.02 fF against 23.04 fF (miss) | no pin over |
+| Own clock-tree slew at SS (ps) | 51.6 on `clk`, 54.1 on `hclk` | 63.1 on `clk` at one clock gate (miss), 53.8 on `hclk` | not run yet |
+| Synthesized cells and area, starting utilization | 47,520, 6,117.5 um2, 52.01% | 47,526, 6,118.2 um2, 52.01% | as run 038 |
+| Placed cells, SLVT share | 57,972, 6.05% | 58,053, 6.64% | 58,058, 3.1% in the flow's final report (run 038: 6.5% there) |
+| Power at TT, 1.0 GHz and 1.05 GHz (mW, estimate) | 161.2, 167.5 | 162.1, 168.5 | 161.4, not run yet |
+| IR drop, 1.0 GHz and 1.05 GHz (estimate) | 1.46%, 1.51% | 1.46%, 1.51% | 1.46%, not run yet |
+| Port registers about the mean arrival (ps) | 36.5 | 41.7 | 38.3 |
+| Coverage, mutants | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% |
+| Equivalence to the RTL, bench in gate simulation | pass | pass | pass |
 
 The correlation of the global-route estimate with sign-off's extraction, measured net by net on the worst 50 setup paths at SS of the final database (`make net-correlation`), reads the estimate 33.5 ps high on average in release 1.3 (standard deviation 10.3 ps, -4.2 to +46.2 ps), against 30.1 ps in release 1.2. Nets of 20 loads or more and nets over 100 um carry 63 to 92% of the gap, and nets that cross the macro column almost none. The cause is in the routed wires, not in the layer values: sign-off's extraction lumps the coupling of a long straight run at its far end, and a routed tree to many loads has about 2.5 times the vias of its guide. A refit of the layer RC on release 1.2 moved the gap by 4 ps, so the estimate and its margins (50 ps of setup, 40% of slew) stay as they are. The figure of +49.4 ps that release 1.2's global routing printed was read from stale delays; read afresh it is +33.9 ps.
 
@@ -70,7 +70,7 @@ The correlation of the global-route estimate with sign-off's extraction, measure
 
 Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
 
-Open: release 1.6's sign-off. `tb/pending` lists the misses with their figures: run 038's capacitance at one pin, setup at 952 ps at the claim count and one clock gate's slew, and run 039's hold at FF at one input of the leading core.
+Open: release 1.6's sign-off. `tb/pending` lists the misses of the current layout (run 039) with their figures: hold at FF at one input of the leading core, at both grades. It also keeps run 038's clock-slew miss at one clock gate, because the own checks had not yet run on run 039's build.
 
 Known weaknesses, not sign-off misses:
 

@@ -28,7 +28,7 @@ The 1.0 GHz sign-off failed on that path alone. Every other check passed, capaci
             fail hold/shift/FF: -0.000707 ns (at least 0), lead_ld_data[73] to u_retire.ld_data_q[73]$_DFF_P_/D; 1 of 17011 endpoints miss
     SIGNOFF FAIL donkey_chk (not signed off): 27 passed; failed: slack
 
-At 1.0 GHz setup is +73.5 ps at SS, +244.7 at TT and +281.8 at FF, and the port registers sit within 38.3 ps of the mean arrival. The power is 161.4 mW and the IR drop 1.46% (estimates). The grade's sign-off run and the own checks had not ended when this record was written.
+At 1.0 GHz setup is +73.5 ps at SS, +244.7 at TT and +281.8 at FF, and the port registers sit within 38.3 ps of the mean arrival. The power is 161.4 mW and the IR drop 1.46% (estimates). The grade's sign-off run had, when this record was written, passed setup at 952 ps and failed the same two hold items, with its other checks still running. The own checks had not run.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 The signed-off release is 1.5 (commit 68c8c42), at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 035, one `make signoff` from a clean checkout, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS with the lock and the record checked.
 
-The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. Commit 4770d72 fences the claim count with the SCB release loop. Its layout (run 039) reaches +25.5 ps of setup at 952 ps after the swap stage and has no capacitance miss, but one input of the leading core's load data misses hold at FF by 2.7 ps, which the swap stage cannot mend. Its 1.0 GHz sign-off gives SIGNOFF FAIL on that hold path alone, with the other 27 checks passing. The grade's sign-off run and the own checks on that build had not ended when this was written. The misses stand in `tb/pending`. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
+The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. Commit 4770d72 fences the claim count with the SCB release loop. Its layout (run 039) reaches +25.5 ps of setup at 952 ps after the swap stage and has no capacitance miss, but one input of the leading core's load data misses hold at FF by 2.7 ps, which the swap stage cannot mend. Its 1.0 GHz sign-off gives SIGNOFF FAIL on that hold path alone, with the other 27 checks passing. The grade's sign-off run, unfinished when this was written, had by then passed setup at 952 ps and failed only the same hold path among its timing items. The own checks had not run on that build. The misses stand in `tb/pending`. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 

@@ -86,6 +86,37 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr resized
 }
 puts "clock: $resized clock wire repeaters are now $repeater_master"
+
+# size up the drivers of wide nets into clock gates
+# In run 038 a BUFx12f drove three clock gates east of the column and two
+# gate copies west of it, 54 um across, and the copies' clock pins read
+# 63.1 ps of slew at SS after extraction, over the 60 ps limit.
+set gate_net_span_um 30
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUFx* [[[$driver getInst] getMaster] getName]] ||
+      [[[$driver getInst] getMaster] getName] eq $clock_root_buffer} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span < $gate_net_span_um} {
+    continue
+  }
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+  puts [format "clock: %s drives %s over %.1f um to %s and is now %s" [[$driver getInst] getName] [$net getName] $span [$inst getName] $clock_root_buffer]
+}
 estimate_parasitics -placement
 report_clock_tree $build_dir/reports/clock_tree_built.txt
 

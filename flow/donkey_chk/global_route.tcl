@@ -106,9 +106,11 @@ proc worst_load_slew_ps {nets} {
 }
 
 # repair slew and load on routed wires
-# The margin covers the gap to the extracted wires, on which 30 pins of the
-# first routed design passed the 320 ps limit at SS.
-repair_design -slew_margin 20
+# The margins cover the gap to the extracted wires, on which 30 pins of the
+# first routed design passed the 320 ps limit at SS. In run 038 one gate
+# drove an 85 um two-pin net with 24.02 fF after extraction, 4% over its
+# 23.04 fF limit, which the estimate had passed.
+repair_design -slew_margin 20 -cap_margin 10
 repair_wide_nets 20 100 40
 global_route -start_incremental
 join_fence_group register_block
@@ -139,6 +141,14 @@ set_dont_use $hold_cells
 # run 030 one at an input pin drove 52 um of wire to the port register,
 # whose buffer read 326 ps at SS after extraction, over the 320 ps limit.
 repair_wide_nets 100000 30 40 HB*
+
+# repair hold once more, with buffers only
+# The net repair above mends a delay cell's net by sizing the cell up to a
+# buffer, which takes its delay away. In run 039 it did so to the only
+# delay cell of lead_ld_data[73], whose path then read -6.8 ps of hold at
+# FF here and -2.7 ps at sign-off. Buffers drive the long wires that the
+# delay cells could not.
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
 join_fence_group register_block
 detailed_placement

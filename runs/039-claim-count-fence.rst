@@ -51,3 +51,19 @@ At 1.0 GHz setup is +73.5 ps at SS, +244.7 at TT and +281.8 at FF, and the port 
    * - Swaps
      - 72
      - 11
+
+Cause of the hold miss
+----------------------
+
+The global-routing log shows where the path lost its delay. The second hold repair ended with no endpoint under the 10 ps margin, and the next step, which repairs the long nets of delay cells against the 40% slew margin, sized six delay cells up to buffers::
+
+    [INFO RSZ-0033] No hold violations found.
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    ...
+    repair_wide_nets: 23 nets of 100000 loads or 30 um or more driven by HB*, worst slew 256.5 ps before, 0 buffers added
+    grt: setup at ss 50.1 ps (tns 0.0), hold at ff -6.8 ps (tns -6.8), 58058 cells, 8006 um2, slvt 3.1%
+
+One of them was ``hold17228``, the only delay cell on ``lead_ld_data[73]``, which sign-off reads as a BUFx2. No hold repair followed it. The flow now repairs hold once more after that step, with the delay cells barred, so that a buffer able to drive the long wire makes up the lost delay.
+
+The own clock-slew check was later run on this build at SS in the functional mode alone. It passed, with the worst pin at 56.8 ps (``clkbuf_leaf_62_clk_regs/A``) and the worst clock gate pin at 56.0 ps on ``hclk``. No gate was copied across the column in this layout, while run 038's 63.1 ps was at such a copy.

@@ -367,3 +367,12 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,006
      - the fence mends setup at 952 ps; SIGNOFF FAIL at 1.0 GHz on hold at FF alone, 2.7 ps at one input of the leading core's load data
+   * - 040
+     - sign-off of both grades, clean checkout, hold repaired after the delay cells' net repair
+     - +73.4 (+25.4 at 952 ps)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,003
+     - every sign-off item passes at both grades but the stale pending rows; own clock slew 60.1 ps at one leaf buffer's input, 0.1 ps over

@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 The signed-off release is 1.5 (commit 68c8c42), at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 035, one `make signoff` from a clean checkout, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS with the lock and the record checked.
 
-The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Run 038, one `make signoff` from a clean checkout of commit f851c9f, proves the final netlist equal to the RTL and passes the bench in gate simulation, but gives SIGNOFF FAIL at both grades: one pin is 4% over its capacitance limit, setup at 952 ps misses by 4.6 ps at the head window's claim count, and the own clock-slew check finds one clock gate at 63.1 ps. Commit 4770d72 fences the claim count with the SCB release loop. Its layout (run 039) reaches +25.5 ps of setup at 952 ps after the swap stage and has no capacitance miss, but one input of the leading core's load data misses hold at FF by 2.7 ps, which the swap stage cannot mend. Its 1.0 GHz sign-off gives SIGNOFF FAIL on that hold path alone, with the other 27 checks passing. The grade's sign-off run, unfinished when this was written, had by then passed setup at 952 ps and failed only the same hold path among its timing items. The own checks had not run on that build. The misses stand in `tb/pending`. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
+The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Its latest layout is run 040, one `make signoff` from a clean checkout of commit a0c3275. Every item of the sign-off command passes at both grades there, the equivalence proofs and the bench in gate simulation included. The command still said SIGNOFF FAIL, only because `tb/pending` listed run 039's hold miss, which run 040 mends. One own check fails: one clock-tree pin reads 60.1 ps of slew at SS, 0.1 ps over the limit. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 
@@ -20,7 +20,7 @@ The main line carries release 1.6, which is not signed off. It resets the `clk` 
 | 1.3 | 203c524 | 026, 027 | SIGNOFF PASS, every own check passing | 30 spare clusters in the base layers, the swap stage repairing to 25 ps of setup, clock-wire repeaters of BUFx12f, and a trial metal-only ECO (not released) |
 | 1.4 | 143da1e (layout), 16e165f (grade configuration) | 031, 032, 033 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the 1.05 GHz grade from the same layout, built at 952 ps; the SCB release loop's registers fenced together, near-critical paths swapped to SLVT, delay cells' long nets repaired to the wide margin |
 | 1.5 | 68c8c42 | 035, 036 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the swap stage on the routed design held to its margins (27 swaps, hold at FF from +2.2 to +5.0 ps); the error log's meeting cases in the bench |
-| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced) | 037, 038, 039 | SIGNOFF FAIL at both grades in run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039 fails at 1.0 GHz on hold at FF alone, 2.7 ps at one input | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
+| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced), a0c3275 (run 040) | 037 to 040 | run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039: hold at FF by 2.7 ps at one input; run 040: every sign-off item passes at both grades, own clock slew 0.1 ps over at one pin | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
 
 ## Targets
 
@@ -48,21 +48,27 @@ The table gives release 1.5, the signed-off release: figures come from run 035, 
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (100%, 95%) | as at 1.0 GHz | 035 |
 | DRC, LVS | no class beyond a stock block; clean | 0 markers beyond a stock block; LVS passes | as at 1.0 GHz | 035 |
 
-Release 1.6's runs 038 (commit f851c9f) and 039 (commit 4770d72), against release 1.5's run 035. Run 039's grade and own-check figures are from its swap stage, because those runs had not ended:
+Release 1.6's runs 038 (commit f851c9f), 039 (commit 4770d72) and 040 (commit a0c3275), against release 1.5's run 035. Run 039's grade and own-check figures are from its swap stage, because those runs had not ended:
 
-| Figure | Run 035 | Run 038 | Run 039 |
-|---|---|---|---|
-| Setup at SS, 1.0 GHz and 1.05 GHz (ps) | +56.2, +25.1 | +43.4, -4.6 (miss) | +73.5, +25.5 |
-| Hold at SS and FF (ps) | +18.9, +5.0 | +21.3, +5.1 | +14.4, -2.7 (miss) |
-| Capacitance | no pin over | one pin 4% over: `_45494_/Y`, 24.02 fF against 23.04 fF (miss) | no pin over |
-| Own clock-tree slew at SS (ps) | 51.6 on `clk`, 54.1 on `hclk` | 63.1 on `clk` at one clock gate (miss), 53.8 on `hclk` | not run yet |
-| Synthesized cells and area, starting utilization | 47,520, 6,117.5 um2, 52.01% | 47,526, 6,118.2 um2, 52.01% | as run 038 |
-| Placed cells, SLVT share | 57,972, 6.05% | 58,053, 6.64% | 58,058, 3.1% in the flow's final report (run 038: 6.5% there) |
-| Power at TT, 1.0 GHz and 1.05 GHz (mW, estimate) | 161.2, 167.5 | 162.1, 168.5 | 161.4, not run yet |
-| IR drop, 1.0 GHz and 1.05 GHz (estimate) | 1.46%, 1.51% | 1.46%, 1.51% | 1.46%, not run yet |
-| Port registers about the mean arrival (ps) | 36.5 | 41.7 | 38.3 |
-| Coverage, mutants | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% |
-| Equivalence to the RTL, bench in gate simulation | pass | pass | pass |
+| Figure | Run 035 | Run 038 | Run 039 | Run 040 |
+|---|---|---|---|---|
+| Setup at SS, 1.0 GHz and 1.05 GHz (ps) | +56.2, +25.1 | +43.4, -4.6 (miss) | +73.5, +25.5 | +73.4, +25.4 |
+| Setup at TT and FF, 1.0 GHz (ps) | +220.8, +273.4 | | +244.7, +281.8 | +240.3, +282.3 |
+| Hold at SS, TT and FF (ps) | +18.9, +12.7, +5.0 | +21.3, -, +5.1 | +14.4, -, -2.7 (miss) | +15.2, +9.6, +5.0 |
+| Scan shift setup at SS, 1.0 GHz and 1.05 GHz (ps) | +560.5, +512.5 | | | +522.7, +474.7 |
+| Capacitance | no pin over | one pin 4% over: `_45494_/Y`, 24.02 fF against 23.04 fF (miss) | no pin over | no pin over, worst 21.39 fF |
+| Data slew, worst at SS (ps, limit 320) | 298.1 | | | 277.3 |
+| Own clock-tree slew at SS (ps) | 51.6 on `clk`, 54.1 on `hclk` | 63.1 on `clk` at one clock gate (miss), 53.8 on `hclk` | 56.8 on `clk`, 56.0 on `hclk` (functional mode at 1.0 GHz only) | 60.1 on `clk` at one leaf buffer's input (miss), 55.1 on `hclk`; 57.4 and 58.1 at TT and FF |
+| Synthesized cells and area, starting utilization | 47,520, 6,117.5 um2, 52.01% | 47,526, 6,118.2 um2, 52.01% | as run 038 | as run 038 |
+| Placed cells, SLVT share | 57,972, 6.05% | 58,053, 6.64% | 58,058, 3.1% in the flow's final report (run 038: 6.5% there) | 58,046, 3.16% |
+| Power at TT, 1.0 GHz and 1.05 GHz (mW, estimate) | 161.2, 167.5 | 162.1, 168.5 | 161.4, not run | 161.3, 167.7 |
+| IR drop, 1.0 GHz and 1.05 GHz (estimate) | 1.46%, 1.51% | 1.46%, 1.51% | 1.46%, not run | 1.46%, 1.51% |
+| Port registers about the mean arrival (ps) | 36.5 | 41.7 | 38.3 | 41.3 |
+| Coverage, mutants | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% | 99.6% and 98.8%, 100% and 95% |
+| Equivalence to the RTL, bench in gate simulation | pass | pass | pass | pass |
+| Bus plan, spares, scan shift, reset X, views | pass | pass | not run | pass |
+
+Empty cells were not taken from those runs' reports.
 
 The correlation of the global-route estimate with sign-off's extraction, measured net by net on the worst 50 setup paths at SS of the final database (`make net-correlation`), reads the estimate 33.5 ps high on average in release 1.3 (standard deviation 10.3 ps, -4.2 to +46.2 ps), against 30.1 ps in release 1.2. Nets of 20 loads or more and nets over 100 um carry 63 to 92% of the gap, and nets that cross the macro column almost none. The cause is in the routed wires, not in the layer values: sign-off's extraction lumps the coupling of a long straight run at its far end, and a routed tree to many loads has about 2.5 times the vias of its guide. A refit of the layer RC on release 1.2 moved the gap by 4 ps, so the estimate and its margins (50 ps of setup, 40% of slew) stay as they are. The figure of +49.4 ps that release 1.2's global routing printed was read from stale delays; read afresh it is +33.9 ps.
 
@@ -70,14 +76,13 @@ The correlation of the global-route estimate with sign-off's extraction, measure
 
 Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
 
-Open: release 1.6's sign-off. `tb/pending` lists the misses of the current layout (run 039) with their figures: hold at FF at one input of the leading core, at both grades. It also keeps run 038's clock-slew miss at one clock gate, because the own checks had not yet run on run 039's build.
+Open: release 1.6's sign-off. `tb/pending` lists the one miss of the current layout (run 040): one pin of the `clk` tree reads 60.1 ps of slew at SS, 0.1 ps over the limit, at the input of a leaf buffer whose driver, a repeater added by the clock stage, drives 14 leaf buffers over 40 um. The swap stage cannot mend it, since that repeater is already SLVT. The sign-off command's rows of run 039's hold miss were taken out after run 040 passed them.
 
 Known weaknesses, not sign-off misses:
 
 - Both latency targets are missed at short leads without contention: a trailing load takes 7 cycles at a load lead of 0 (target 6), and a trailing store 8, 7, 6 and 5 cycles at store leads of 0 to 3 (target 4). The leading copy is read only from the macros and is not forwarded (specification, sections *Trailing load, bound 6 cycles* and *Trailing store, bound 4 cycles*).
 - A resynthesis of any RTL change maps the whole flat netlist afresh. Release 1.6's handshake change, synthesized so, gave 26.4 um2 more cells and an SCB release loop 77 ps worse at global routing (run 037), so it was made as a netlist edit on the freeze netlist instead. Such an edit is written by hand and rests on sign-off's equivalence proofs and the bench in gate simulation.
 - An arming write made in the last 24 `clk` cycles before `rst_n` falls is either cancelled or applied once to the first entry after the reset, as the interface allows. The bench's `reset_inject` case saw both outcomes for writes 1 to 8 cycles before the fall, and checks only that such an injection is never applied twice.
-- Global routing repairs capacitance without a margin on nets under 100 um and 20 loads. In run 038 one such two-pin net of about 85 um read 4% over its driver's limit after extraction, which the swap stage cannot mend.
 - The grade's setup at SS is +25.1 ps, on the SCB release loop, which is still the block's worst path at 952 ps. The swap stage stops at its 25 ps margin, so the loop has no more to spare than that.
 - In the timing-model sessions, with an ideal driver at the pins, the west-edge inputs read -4.1 ps of hold at FF, so the driver and wire at the top must add at least that (integration notes, section *Port timing*).
 - The global-route estimate reads about 33 ps of setup too well, mostly on nets of many loads and long straight runs; the flow covers it with margins, not with a better estimate.

@@ -72,33 +72,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_clock_nets -max_wire_length 50
 
-# size the new repeaters up to BUFx12f, or BUFx24 where they drive more than 8 loads
+# size the new repeaters up to BUFx12f
 # repair_clock_nets picks a BUFx6f for some wires, and one of them drove
 # 49 um and a BUFx24 in 64.2 ps of slew at SS after extraction (run 024).
-# A repeater can also take over a branch: in run 040 a BUFx12f drove 14
-# leaf buffers spread over 40 um, and the farthest read 60.1 ps at SS
-# after extraction, although it was SLVT already.
 set repeater_master BUFx12f_ASAP7_75t_L
-set branch_repeater_master BUFx24_ASAP7_75t_L
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $before_repeaters [$inst getName]] || ![regexp {^BUFx(\d+)} $master -> drive] || $drive >= 24} {
+  if {[dict exists $before_repeaters [$inst getName]] || ![regexp {^BUFx(\d+)} $master -> drive] || $drive >= 12} {
     continue
   }
-  set loads [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
-  if {$loads > 8} {
-    set target $branch_repeater_master
-  } elseif {$drive < 12} {
-    set target $repeater_master
-  } else {
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $target]
-  puts "clock: repeater [$inst getName] drives $loads loads and is now $target"
+  $inst swapMaster [[ord::get_db] findMaster $repeater_master]
   incr resized
 }
-puts "clock: $resized clock wire repeaters resized"
+puts "clock: $resized clock wire repeaters are now $repeater_master"
 
 # size up the drivers of wide nets into clock gates
 # In run 038 a BUFx12f drove three clock gates east of the column and two

@@ -376,3 +376,30 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,003
      - every sign-off item passes at both grades but the stale pending rows; own clock slew 60.1 ps at one leaf buffer's input, 0.1 ps over
+   * - 041
+     - global route from run 040's placement, then stopped in detailed routing; branch repeaters as LVT BUFx24
+     - +41.7 at 952 ps (estimate)
+     - 0
+     - +5.8
+     - 0
+     - -
+     - 8,008
+     - the latest port register moved from 38.8 to 47.4 ps after the mean, next to the grade's 47.6 ps limit
+   * - 042
+     - global route from run 040's placement; branch repeaters as SLVT BUFx24
+     - +47.1 at 952 ps (estimate)
+     - 0
+     - -0.1
+     - 0
+     - -
+     - 8,003
+     - port register spread 44.1 ps and hold at FF -0.1 ps; the sizing was taken out and the flow is run 040's
+   * - 043
+     - signoff run --release of both grades on run 040's build
+     - +73.4 (+25.4 at 952 ps)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,003
+     - SIGNOFF PASS at both grades with the lock and the record; run 040's own clock-slew miss stands

@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 The signed-off release is 1.5 (commit 68c8c42), at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 035, one `make signoff` from a clean checkout, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 036) give SIGNOFF PASS with the lock and the record checked.
 
-The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Its latest layout is run 040, one `make signoff` from a clean checkout of commit a0c3275. Every item of the sign-off command passes at both grades there, the equivalence proofs and the bench in gate simulation included. The command still said SIGNOFF FAIL, only because `tb/pending` listed run 039's hold miss, which run 040 mends. One own check fails: one clock-tree pin reads 60.1 ps of slew at SS, 0.1 ps over the limit. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
+The main line carries release 1.6, which is not signed off. It resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). Its latest layout is run 040, one `make signoff` from a clean checkout of commit a0c3275. Every item of the sign-off command passes at both grades there, the equivalence proofs and the bench in gate simulation included. The command still said SIGNOFF FAIL, only because `tb/pending` listed run 039's hold miss, which run 040 mends. With those rows taken out, its `--release` runs on run 040's build give SIGNOFF PASS at 1.0 GHz and in the grade, with the lock and the record checked (run 043, commit 74f16be). One own check fails: one clock-tree pin reads 60.1 ps of slew at SS, 0.1 ps over the limit. Two trials that sized the clock repeaters up (runs 041 and 042) cost more at the port registers than they could gain and were taken out, so the flow at the head of the main line is run 040's. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 
@@ -20,7 +20,7 @@ The main line carries release 1.6, which is not signed off. It resets the `clk` 
 | 1.3 | 203c524 | 026, 027 | SIGNOFF PASS, every own check passing | 30 spare clusters in the base layers, the swap stage repairing to 25 ps of setup, clock-wire repeaters of BUFx12f, and a trial metal-only ECO (not released) |
 | 1.4 | 143da1e (layout), 16e165f (grade configuration) | 031, 032, 033 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the 1.05 GHz grade from the same layout, built at 952 ps; the SCB release loop's registers fenced together, near-critical paths swapped to SLVT, delay cells' long nets repaired to the wide margin |
 | 1.5 | 68c8c42 | 035, 036 | SIGNOFF PASS at 1.0 GHz and at 1.05 GHz, every own check passing | the swap stage on the routed design held to its margins (27 swaps, hold at FF from +2.2 to +5.0 ps); the error log's meeting cases in the bench |
-| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced), a0c3275 (run 040) | 037 to 040 | run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039: hold at FF by 2.7 ps at one input; run 040: every sign-off item passes at both grades, own clock slew 0.1 ps over at one pin | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
+| 1.6 (not signed off) | f851c9f (run 038), 4770d72 (run 039, claim count fenced), a0c3275 (run 040) | 037 to 043 | run 038: one pin's capacitance, setup at 952 ps by 4.6 ps, own clock slew at one clock gate; run 039: hold at FF by 2.7 ps at one input; run 040: SIGNOFF PASS at both grades in the release runs (043), own clock slew 0.1 ps over at one pin | the handshakes across `rst_n` repaired as a netlist edit on the freeze netlist; the latency at each short lead in the bench; the planned cell count of 47,000 in the limits |
 
 ## Targets
 
@@ -74,9 +74,9 @@ The correlation of the global-route estimate with sign-off's extraction, measure
 
 ## What is closed and open
 
-Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
+Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, hold repaired once more after the delay cells' net repair at global routing, a 10% capacitance margin there, BUFx24 drivers for clock gates' inputs on nets over 30 um, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
 
-Open: release 1.6's sign-off. `tb/pending` lists the one miss of the current layout (run 040): one pin of the `clk` tree reads 60.1 ps of slew at SS, 0.1 ps over the limit, at the input of a leaf buffer whose driver, a repeater added by the clock stage, drives 14 leaf buffers over 40 um. The swap stage cannot mend it, since that repeater is already SLVT. The sign-off command's rows of run 039's hold miss were taken out after run 040 passed them.
+Open: release 1.6's sign-off. `tb/pending` lists the one miss of the current layout (run 040): one pin of the `clk` tree reads 60.1 ps of slew at SS, 0.1 ps over the limit, at the input of a leaf buffer whose driver, a repeater added by the clock stage, drives 14 leaf buffers over 40 um. The swap stage cannot mend it, since that repeater is already SLVT. The sign-off command's rows of run 039's hold miss were taken out after run 040 passed them. Sizing the five clock repeaters that drive 9 to 14 leaf buffers up to BUFx24 after the tree is built moved the latest port register from 38.8 ps after the mean to 47.4 ps (LVT) and 44.1 ps (SLVT) at global routing, against the grade's 47.6 ps, so a repair must act before the tree is balanced (runs 041 and 042).
 
 Known weaknesses, not sign-off misses:
 

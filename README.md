@@ -74,7 +74,7 @@ The correlation of the global-route estimate with sign-off's extraction, measure
 
 ## What is closed and open
 
-Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, hold repaired once more after the delay cells' net repair at global routing, a 10% capacitance margin there, BUFx24 drivers for clock gates' inputs on nets over 30 um, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; data slew and clock-tree slew at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
+Closed: the specification, interface, bus plan, integration notes and review table (the speed-grade review, cases R36 to R40, and the corrections of the documents to the RTL, cases R33 to R35, included); the protocol models; the RTL, frozen, with two changes from failing tests (`INJECT` bit 31, run 010, and the `clk` side of the configuration and status handshakes, which only `hresetn` resets, release 1.6), the second made on the freeze netlist by a netlist edit (`eco/rst_crossing.py`) that sign-off proves equal to the RTL; the self-checking bench, with the error log's meeting cases of release 1.5, the configuration, status and arming cases across `rst_n` and the latency at each short lead of release 1.6, and the `ready_reset` test of each ready's fall after `rst_n`; constraints for both modes, with the `clk` period passed by each sign-off configuration; the flow from synthesis to GDS with scan, the power grid, mirrored clock trees of the macro column's own, the register block fenced over the AHB-Lite pins, the SCB release loop's registers fenced together, layer RC fitted to extraction (run 009), spare cells placed as fixed clusters and held by the placement check and the spare check, hold repaired once more after the delay cells' net repair at global routing, a 10% capacitance margin there, BUFx24 drivers for clock gates' inputs on nets over 30 um, and a repair stage on the routed design that swaps threshold-voltage flavours without touching a wire, up to its margins; the data slew and clock-tree slew checks at every corner; the hand-off folder with the assembly constraints and port timing table of each grade and its view check; `make signoff` with both grades on one build; the trial metal-only ECO of release 1.3 (`make eco-trial`, `eco/trial.rst`), which runs at that release's commit 203c524.
 
 Open: release 1.6's sign-off. `tb/pending` lists the one miss of the current layout (run 040): one pin of the `clk` tree reads 60.1 ps of slew at SS, 0.1 ps over the limit, at the input of a leaf buffer whose driver, a repeater added by the clock stage, drives 14 leaf buffers over 40 um. The swap stage cannot mend it, since that repeater is already SLVT. The sign-off command's rows of run 039's hold miss were taken out after run 040 passed them. Sizing the five clock repeaters that drive 9 to 14 leaf buffers up to BUFx24 after the tree is built moved the latest port register from 38.8 ps after the mean to 47.4 ps (LVT) and 44.1 ps (SLVT) at global routing, against the grade's 47.6 ps, so a repair must act before the tree is balanced (runs 041 and 042).
 
@@ -83,7 +83,7 @@ Known weaknesses, not sign-off misses:
 - Both latency targets are missed at short leads without contention: a trailing load takes 7 cycles at a load lead of 0 (target 6), and a trailing store 8, 7, 6 and 5 cycles at store leads of 0 to 3 (target 4). The leading copy is read only from the macros and is not forwarded (specification, sections *Trailing load, bound 6 cycles* and *Trailing store, bound 4 cycles*).
 - A resynthesis of any RTL change maps the whole flat netlist afresh. Release 1.6's handshake change, synthesized so, gave 26.4 um2 more cells and an SCB release loop 77 ps worse at global routing (run 037), so it was made as a netlist edit on the freeze netlist instead. Such an edit is written by hand and rests on sign-off's equivalence proofs and the bench in gate simulation.
 - An arming write made in the last 24 `clk` cycles before `rst_n` falls is either cancelled or applied once to the first entry after the reset, as the interface allows. The bench's `reset_inject` case saw both outcomes for writes 1 to 8 cycles before the fall, and checks only that such an injection is never applied twice.
-- The grade's setup at SS is +25.1 ps, on the SCB release loop, which is still the block's worst path at 952 ps. The swap stage stops at its 25 ps margin, so the loop has no more to spare than that.
+- The grade's setup at SS is +25.1 ps in release 1.5 and +25.4 ps in run 040, on the SCB release loop, which is still the block's worst path at 952 ps. The swap stage stops at its 25 ps margin, so the loop has no more to spare than that.
 - In the timing-model sessions, with an ideal driver at the pins, the west-edge inputs read -4.1 ps of hold at FF, so the driver and wire at the top must add at least that (integration notes, section *Port timing*).
 - The global-route estimate reads about 33 ps of setup too well, mostly on nets of many loads and long straight runs; the flow covers it with margins, not with a better estimate.
 - A clock or data wire that crosses the macro column has only M6 for it. The clock nets that cross carry the root nets' rule; crossing data nets are met only by the margin.

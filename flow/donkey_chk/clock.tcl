@@ -87,6 +87,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: $resized clock wire repeaters are now $repeater_master"
 
+# move the repeaters that fan out to the middle of their loads
+set repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before_repeaters [$inst getName]]} {
+    lappend repeaters [$inst getName]
+  }
+}
+center_clock_repeaters $repeaters 2 50
+
 # size up the drivers of wide nets into clock gates
 # In run 038 a BUFx12f drove three clock gates east of the column and two
 # gate copies west of it, 54 um across, and the copies' clock pins read

@@ -616,6 +616,86 @@ proc center_clock_leaf_buffers {limit_um} {
   puts "center_clock_leaf_buffers: $moved leaf buffers moved"
 }
 
+# Move each of the given clock repeaters that drives more than min_loads
+# buffers to the buffer nearest their centre, or part of the way there where
+# the whole way would make its input net longer than max_input_um. The
+# repeater that repair_clock_nets puts on a long leaf net stands at the
+# net's near end, so it drives as much wire as the net had. One such
+# repeater drove 14 leaf buffers over 40 um, and the farthest read 60.1 ps
+# of slew at SS against the 60 ps limit (run 040).
+proc center_clock_repeaters {repeaters min_loads max_input_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach name $repeaters {
+    set inst [$block findInst $name]
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $loads] <= $min_loads} {
+      continue
+    }
+    set center_x [expr {$sum_x / [llength $loads]}]
+    set center_y [expr {$sum_y / [llength $loads]}]
+    set nearest ""
+    set nearest_distance 1e18
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set load_distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if {$load_distance < $nearest_distance} {
+        set nearest_distance $load_distance
+        set nearest [list $x $y]
+      }
+    }
+
+    # bound the input net by its box with the repeater at each trial place
+    set xs {}
+    set ys {}
+    foreach iterm [[$input getNet] getITerms] {
+      if {$iterm ne $input} {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    lassign [$inst getLocation] old_x old_y
+    lassign $nearest new_x new_y
+    set place ""
+    foreach fraction {1.0 0.75 0.5 0.25} {
+      set x [expr {round($old_x + $fraction * ($new_x - $old_x))}]
+      set y [expr {round($old_y + $fraction * ($new_y - $old_y))}]
+      set box_xs [list {*}$xs $x]
+      set box_ys [list {*}$ys $y]
+      set length [expr {double([tcl::mathfunc::max {*}$box_xs] - [tcl::mathfunc::min {*}$box_xs] + [tcl::mathfunc::max {*}$box_ys] - [tcl::mathfunc::min {*}$box_ys]) / $dbu}]
+      if {$length <= $max_input_um} {
+        set place [list $x $y]
+        break
+      }
+    }
+    if {$place eq ""} {
+      puts "center_clock_repeaters: $name stays, its input net would pass $max_input_um um"
+      continue
+    }
+    $inst setLocation {*}$place
+    incr moved
+    puts [format "center_clock_repeaters: %s moved %.1f um toward its %d loads, input net %.1f um" $name [expr {(abs([lindex $place 0] - $old_x) + abs([lindex $place 1] - $old_y)) / $dbu}] [llength $loads] $length]
+  }
+  puts "center_clock_repeaters: $moved repeaters moved"
+}
+
 # The macro column's bounding box in database units: x and y low, x and y high
 proc macro_column_box {} {
   set xl 1e18

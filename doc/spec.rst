@@ -335,7 +335,7 @@ Clocks, resets and test
 Clocks
 ------
 
-``clk`` (1.000 ns, 0.952 ns in the 1.05 GHz grade) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one. The tree builder moves a branch point that falls on a macro to the macro's nearest edge, so after it has run, a leaf buffer that stands on a macro or more than 15 um from the centre of its registers is moved to the register nearest that centre. The trees' roots are BUFx24, since the ``hclk`` root drives sixteen buffers in the register block, but the gated trees' roots that drive 8 buffers or fewer are BUFx12f; a gated root that drives more stays BUFx24, since the east copy of the event gate drives 16 and a BUFx12f gave it 65.4 ps at SS (run 019). A gated tree's root that the legalizer leaves more than 10 um from its clock gate is put beside the gate, and the cells around it are legalized again. The log gate, whose registers span the strip, had its root legalized across the column. A clock gate with registers beside the macro column on both sides gets a copy on the far side before the trees are built. The copy shares the gate's clock, enable and test enable and clocks the far side's registers, so that only the ungated tree crosses the column, whose only crossing layer (M6) the buses to the east macros fill. The read-port event gate and the two log gates are copied so: the event tree's crossing wires had gone round the column's end, up to 151.8 ps of slew at SS in run 016. Whether a gate is copied depends on where its registers are placed. A buffer that drives a clock gate's clock pin over more than 30 um is a BUFx24, because a BUFx12f that drove three gates and two copies 54 um apart gave the copies 63.1 ps at SS (run 038). The few clock nets of the ungated tree that cross the column carry the root nets' non-default rule, with which the root nets always crossed straight; without it a repeater's net to a log gate went round by the die's edge and read 91.5 ps (run 020).
+``clk`` (1.000 ns, 0.952 ns in the 1.05 GHz grade) enters at the south edge and is one tree over the whole strip, balanced so that the port registers at both ends of the strip sit within 50 ps (5% of the period) of the mean arrival. The constraints limit clock-path slew to 60 ps at every corner, so the tree is built to that limit at the slow corner and clock pins stay under 60 ps at the typical one. The tree builder moves a branch point that falls on a macro to the macro's nearest edge, so after it has run, a leaf buffer that stands on a macro or more than 15 um from the centre of its registers is moved to the register nearest that centre. The trees' roots are BUFx24, since the ``hclk`` root drives sixteen buffers in the register block, but the gated trees' roots that drive 8 buffers or fewer are BUFx12f; a gated root that drives more stays BUFx24, since the east copy of the event gate drives 16 and a BUFx12f gave it 65.4 ps at SS (run 019). A gated tree's root that the legalizer leaves more than 10 um from its clock gate is put beside the gate, and the cells around it are legalized again. The log gate, whose registers span the strip, had its root legalized across the column. A clock gate with registers beside the macro column on both sides gets a copy on the far side before the trees are built. The copy shares the gate's clock, enable and test enable and clocks the far side's registers, so that only the ungated tree crosses the column, whose only crossing layer (M6) the buses to the east macros fill. The read-port event gate and the two log gates are copied so: the event tree's crossing wires had gone round the column's end, up to 151.8 ps of slew at SS in run 016. Whether a gate is copied depends on where its registers are placed. A buffer that drives a clock gate's clock pin over more than 30 um is a BUFx24, because a BUFx12f that drove three gates and two copies 54 um apart gave the copies 63.1 ps at SS (run 038). A clock wire longer than 50 um gets a repeater, since longer wires broke the 60 ps limit on the first routed tree. The repeater is put at the near end of the wire that it splits, so a repeater that drives more than two buffers is then moved to the buffer nearest their centre, or part of the way where its own input wire would pass 50 um. Left at the near end, one repeater drove 14 leaf buffers over 40 um, and the farthest read 60.1 ps at SS (run 040). The few clock nets of the ungated tree that cross the column carry the root nets' non-default rule, with which the root nets always crossed straight; without it a repeater's net to a log gate went round by the die's edge and read 91.5 ps (run 020).
 
 The register files have a balanced tree of their own, fed from the register tree so that they are clocked early. Each macro has a BUFx24 beside its clock pins, which drives their 50 fF in about 42 ps of slew at SS (a BUFx12f gave 64 ps against the 60 ps limit). The west and east macros have mirrored trees in the channels on their own sides. On each side a BUFx24 drives the leaf buffers of two rows, these drivers are paired up the column to one root at its middle, and a wire longer than 50 um gets a repeater half way, so every macro sees the same stages and nearly the same wire. No clock wire crosses the column, because the tracks over the macros are taken by the buses to the east macros, and leaves fed across the column from the west had their wires sent round the column's end. Each root is fed from the point of the register tree nearby on its own side that makes its macros arrive 50 ps ahead of the registers' mean at the slow corner, straight from a driver's output or through up to four delay buffers spread along its wire. The clock stage prints each macro's arrival and stops when one is more than 30 ps from the aim. An 80 ps lead was aimed at first, but no point of the register tree near the column's middle arrives early enough for it without a wire that breaks the clock slew limit. The early clock covers part of the macros' 50 ps input hold and gives the read paths the same time, while the write and read command paths into the macros keep several hundred ps of slack. ``hclk`` (1.876 ns, asynchronous to ``clk``) serves the register block in the south band only, whose port registers must sit within 94 ps (5% of its period) of its mean arrival. Clock gates are an ICG wrapper whose test enable is ``scan_en``.
 

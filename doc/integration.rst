@@ -128,7 +128,7 @@ Below them the block's own grid runs M1 and M2 rails, M5 and M6 straps, and M7 s
 
 Your grid connects to the block on the same 10.8 um pitch. Align your M9 straps with the block's M9 pins and run them over the pins, which connects them by overlap along the whole length of the strip. Your M8 straps from the cores can meet the M8 pins at the same y positions. The M8 pins stop short of the die edges (``VSS`` 3.52 um from the west edge, ``VDD`` 6.72 um), and the space between is free on M8, so extend your straps over it onto the pins.
 
-The sign-off runs of the routed design give a static drop of 1.46% at TT with 161.2 mW at 1.0 GHz, and 1.51% with 167.5 mW in the 1.05 GHz grade (run 035), with each macro counted at 2 mW as the specification sets (section *Power*). These figures are estimates.
+The sign-off runs of the routed design give a static drop of 1.46% at TT with 161.3 mW at 1.0 GHz, and 1.51% with 167.7 mW in the 1.05 GHz grade (run 044), with each macro counted at 2 mW as the specification sets (section *Power*). These figures are estimates.
 
 Clocks and resets
 =================
@@ -139,17 +139,17 @@ Clocks and resets
    * - Clock
      - Period
      - Serves
-     - Mean arrival at SS at the port registers' clock pins in run 035 (ps)
+     - Mean arrival at SS at the port registers' clock pins in run 044 (ps)
    * - ``clk``
      - 1.000 ns, 0.952 ns in the 1.05 GHz grade
      - everything except the register block
-     - 372.1
+     - 375.3
    * - ``hclk``
      - 1.876 ns
      - the register block (AHB-Lite subordinate)
-     - 233.4
+     - 229.3
 
-The 1.05 GHz grade shortens only the ``clk`` period. ``hclk`` stays at 1.876 ns in both grades. The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The data of each crossing is bounded to one ``clk`` period, so the bound is 1.000 ns or 0.952 ns with the grade. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 36.5 ps at SS in run 035). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 4.0 ps of that aim at the clock stage in run 035), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
+The 1.05 GHz grade shortens only the ``clk`` period. ``hclk`` stays at 1.876 ns in both grades. The two clocks are asynchronous to each other, and every crossing goes through a synchronizer inside the block. The data of each crossing is bounded to one ``clk`` period, so the bound is 1.000 ns or 0.952 ns with the grade. The ``clk`` tree is balanced so that the port registers at both ends of the strip sit near its mean arrival (within 36.1 ps at SS in run 044). The macros have trees of their own, fed from the register tree, and are clocked about 50 ps ahead of the mean (each within 2.5 ps of that aim at the clock stage in run 044), so their clock pins lie below the register insertion above. The clock-path slew limit is 60 ps in both modes. The port budgets below count from the mean arrival at the port registers, so the registers of yours that talk to the block must be clocked near that arrival, or the difference must come out of the budgets.
 
 Both resets are active low and used synchronously, so both clocks must run while a reset is low.
 
@@ -185,7 +185,7 @@ The first table below gives the slacks at 1.0 GHz and the second those of the 1.
 
 .. include:: integration_ports.rst
 
-The slacks are measured in sessions that load one corner each, as the timing models are written, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. The west-edge inputs read -4.1 ps of hold at FF there, so your driver and wire must add at least 4.1 ps to them. The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to one ``clk`` period (1.000 ns, or 0.952 ns in the 1.05 GHz grade) from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
+The slacks are measured in sessions that load one corner each, as the timing models are written, with ideal drivers and no load at the pins. Your driver's delay and your wire's load come out of them. Every port keeps positive hold slack at FF there, the east-edge inputs the least (2.8 ps). The minimum input and output delay is 0, so hold is met at the top if your paths to and from the block are no faster than a register next to the pin. ``rst_n`` is bounded to one ``clk`` period (1.000 ns, or 0.952 ns in the 1.05 GHz grade) from the pin to its synchronizer and its hold is not timed. The scan ports have a 400 ps budget in the functional mode, although they carry no data there.
 
 A ``*_ready`` output that is high in cycle c permits up to two operations in cycle c+1, whatever ``ready`` shows in cycle c+1. A sender therefore registers ``ready`` and gates its ``valid`` with the registered copy, which fits the budget on both sides. This applies to ``lead_ld_ready``, ``lead_br_ready``, ``lead_st_ready``, ``trail_ld_ready`` and ``trail_st_ready`` (*donkey-chk interface*, section *Operation*, *Ready and valid*).
 
@@ -291,7 +291,7 @@ Each cluster's cells fill two rows about 3.7 um wide, from the row that holds th
 Sign-off status
 ===============
 
-The block is signed off as release 1.5, at 1.0 GHz and in the 1.05 GHz grade, from one layout. Run 035, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS with both configurations, and every own check passes: setup and hold are met in both modes at SS, TT and FF (setup +56.2 ps at SS at 1.0 GHz and +25.1 ps in the grade, hold +18.9 ps at SS and +5.0 ps at FF, estimates), no data pin exceeds 320 ps (298.1 ps at worst), every clock-tree pin is within 60 ps at every corner, and DRC and LVS pass. The ``--release`` runs of both configurations on the same build (run 036) give SIGNOFF PASS. Time the block from this hand-off's models, with the assembly constraints of your grade.
+The block is signed off as release 1.6, at 1.0 GHz and in the 1.05 GHz grade, from one layout. Run 044, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS with both configurations, and every own check passes: setup and hold are met in both modes at SS, TT and FF (setup +72.8 ps at SS at 1.0 GHz and +25.4 ps in the grade, hold +14.1 ps at SS and +5.6 ps at FF, estimates), no data pin exceeds 320 ps (300.9 ps at worst), every clock-tree pin is within 60 ps at every corner (51.1 ps at worst on ``clk``), and DRC and LVS pass. The ``--release`` runs of both configurations on the same build (run 046) give SIGNOFF PASS. Time the block from this hand-off's models, with the assembly constraints of your grade.
 
 Pin tables
 ==========

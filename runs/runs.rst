@@ -403,3 +403,30 @@ One row for each run that decided something. Slacks are at SS for setup and at F
      - 0
      - 8,003
      - SIGNOFF PASS at both grades with the lock and the record; run 040's own clock-slew miss stands
+   * - 044
+     - sign-off of both grades, clean checkout, clock repeaters moved to the centre of their loads
+     - +72.8 (+25.4 at 952 ps)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,995
+     - SIGNOFF PASS at both grades and every own check passing; worst clock-tree pin 51.1 ps at SS, port registers within 36.1 ps of the mean
+   * - 045
+     - clean checkout beside run 044, one more hold pass after the last incremental route; stopped in the grade's sign-off
+     - +25.5 at 952 ps (swap stage)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,995
+     - hold at global routing +10.0 ps but setup there 15 ps worse than run 044; not taken into the flow
+   * - 046
+     - signoff run --release of both grades on run 044's build
+     - +72.8 (+25.4 at 952 ps)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,995
+     - SIGNOFF PASS at both grades with the lock and the record

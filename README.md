@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 1.0 GHz, with a 1.05 GHz speed grade from the same
 
 The signed-off release is 1.6, at 1.0 GHz and in its 1.05 GHz speed grade, from one layout that is built at 952 ps: run 044, one `make signoff` from a clean checkout of commit 689a82a, gives SIGNOFF PASS with the block's configuration and with the grade's, every one of the project's own checks passes, and the `--release` runs of both configurations on that build (run 046, commit 94467b1) give SIGNOFF PASS with the lock and the record checked. The figures below come from those runs.
 
-Release 1.6 resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). The layout keeps release 1.5's outline, pin orders, floorplan and spare clusters. Its flow differs from 1.5's in five steps: the head window's claim count is fenced with the SCB release loop, hold is repaired once more after the delay cells' net repair at global routing, routed repair keeps a 10% capacitance margin, a buffer that drives a clock gate over more than 30 um is a BUFx24, and a clock repeater that drives more than two buffers is moved to their centre. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
+Release 1.6 resets the `clk` side of the configuration and status handshakes with `hresetn` alone, so that both keep running while `rst_n` is low: a configuration written during `rst_n` is the one that the block takes after it, status reads during a long `rst_n` show the reset state, and an arming written during `rst_n` reaches the first entry after it. The change is made as a netlist edit on the freeze netlist, because a resynthesis remapped the whole flat netlist and cost the SCB release loop 77 ps (run 037). The layout keeps release 1.5's outline, pin orders, macro placement and spare clusters. Its flow differs from 1.5's in five steps: the head window's claim count is fenced with the SCB release loop, hold is repaired once more after the delay cells' net repair at global routing, routed repair keeps a 10% capacitance margin, a buffer that drives a clock gate over more than 30 um is a BUFx24, and a clock repeater that drives more than two buffers is moved to their centre. Release 1.6 also sets the planned cell count of the limits to the requirements' 47,000, pins the latency at each short lead in the bench, and states in the target table and the specification where the latency bounds are missed.
 
 ## Releases
 
